@@ -383,7 +383,7 @@ module cag_feature
   // since port 0 reads at most once in two cycles.
   logic [3:1]            victim_valid;
   logic [LABEL_BITS-1:0] victim_root [1:3];
-  record_t               victim_record [1:3];
+  record_t [3:1]         victim_record;
 
   // Write history
   always_ff @(posedge clk or negedge rst_n) begin
@@ -611,14 +611,15 @@ module cag_feature
   logic                  close_in_acc;
   record_t               closed;
 
+  // close_gap already holds close_take a cycle late
+  assign close_valid1 = close_gap;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_valid1 <= 1'b0;
       close_valid2 <= 1'b0;
       close_valid3 <= 1'b0;
       close_valid4 <= 1'b0;
     end else begin
-      close_valid1 <= close_take;
       close_valid2 <= close_valid1;
       close_valid3 <= close_valid2;
       close_valid4 <= close_valid3;

@@ -67,6 +67,11 @@ module cag_gate
     return binary;
   endfunction
 
+  // Gray code of a count, less the top bit
+  function automatic logic [PTR_BITS-2:0] gray_low(input logic [PTR_BITS-1:0] count);
+    return count[PTR_BITS-2:0] ^ count[PTR_BITS-1:1];
+  endfunction
+
   // True when a - b, taken modulo 2^16, is in 1 to 32767
   function automatic logic is_ahead(input logic [ROW_BITS-1:0] a, input logic [ROW_BITS-1:0] b);
     logic [ROW_BITS-1:0] difference;
@@ -202,19 +207,18 @@ module cag_gate
   assign fault_now  = running && (peer_lost || marker_bad);
   assign stop_now   = running && (fault_now || !cfg_enable);
   assign live       = (running && !stop_now) || start_now;
+  assign own_run    = running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running      <= 1'b0;
       armed        <= 1'b0;
-      own_run      <= 1'b0;
       own_fault    <= 1'b0;
       peer_lost    <= 1'b0;
       ev_ring_stop <= 1'b0;
     end else begin
       peer_lost    <= running && (!peer_alive || peer_fault || complete_jump);
       running      <= live;
-      own_run      <= live;
       ev_ring_stop <= fault_now;
       if (start_now || !cfg_enable) begin
         armed <= 1'b0;
@@ -286,19 +290,25 @@ module cag_gate
   // Released count
   // ==========================================================================
 
+  // The top Gray bit equals the top count bit, so it is taken from the count
+  // rather than kept in a second register that synthesis would merge.
+  logic [PTR_BITS-2:0] release_gray_low;
+
+  assign release_gray = {release_count[PTR_BITS-1], release_gray_low};
+
   // After a stop the count is held until the peer has stopped too, then it
   // walks back to 0 one row per cycle so that its Gray code stays one bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_count <= '0;
-      release_gray  <= '0;
+      release_count    <= '0;
+      release_gray_low <= '0;
     end else begin
       if (running && !stop_now && row_end && row_y[0]) begin
-        release_count <= release_count + 1'b1;
-        release_gray  <= (release_count + 1'b1) ^ ((release_count + 1'b1) >> 1);
+        release_count    <= release_count + 1'b1;
+        release_gray_low <= gray_low(release_count + 1'b1);
       end else if (!running && !peer_run && (release_count != '0)) begin
-        release_count <= release_count - 1'b1;
-        release_gray  <= (release_count - 1'b1) ^ ((release_count - 1'b1) >> 1);
+        release_count    <= release_count - 1'b1;
+        release_gray_low <= gray_low(release_count - 1'b1);
       end
     end
   end
@@ -357,7 +367,7 @@ module cag_gate
   logic [3:0]  stage_row_last;
   logic [3:0]  stage_swath_first;
   logic [3:0]  stage_swath_last;
-  logic [2:0]  stage_nibble [3];
+  logic [2:0][2:0] stage_nibble;
   logic [15:0] stage_data [4];
   logic [3:0]  code;
   logic        swath_first_now;

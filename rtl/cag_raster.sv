@@ -125,6 +125,7 @@ module cag_raster
 
   // The peer conditions are registered, so a stop comes one cycle late.
   assign start_now = cfg_start && !running && !clearing;
+  assign own_run   = running;
   assign wipe_done = clearing && (wipe_addr == '1);
   assign fault_now = running && peer_lost;
   assign stop_now  = running && (fault_now || !cfg_enable);
@@ -148,7 +149,6 @@ module cag_raster
     if (!rst_n) begin
       running      <= 1'b0;
       clearing     <= 1'b0;
-      own_run      <= 1'b0;
       own_fault    <= 1'b0;
       wipe_addr    <= '0;
       peer_lost    <= 1'b0;
@@ -157,7 +157,6 @@ module cag_raster
       peer_lost    <= running && (!peer_alive || peer_fault || release_jump);
       running      <= running_next;
       clearing     <= clearing_next;
-      own_run      <= running_next;
       ev_ring_stop <= fault_now;
       if (start_now) begin
         own_fault <= 1'b0;
@@ -573,13 +572,19 @@ module cag_raster
     end
   end
 
+  // The top Gray bit equals the top count bit, so it is taken from the count
+  // rather than kept in a second register that synthesis would merge.
+  logic [PTR_BITS-2:0] complete_gray_low;
+
+  assign complete_gray = {complete[PTR_BITS-1], complete_gray_low};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      complete      <= '0;
-      complete_gray <= '0;
+      complete          <= '0;
+      complete_gray_low <= '0;
     end else begin
-      complete      <= complete_next;
-      complete_gray <= complete_next[PTR_BITS-1:0] ^ (complete_next[PTR_BITS-1:0] >> 1);
+      complete          <= complete_next;
+      complete_gray_low <= complete_next[PTR_BITS-2:0] ^ complete_next[PTR_BITS-1:1];
     end
   end
 

@@ -116,15 +116,17 @@ module cag_record_fifo
   assign read_start = (read_slot != write_slot) & ~read_high & (claimed < 3'd3);
 
   assign read_enable = read_start | read_high;
+
+  // A low word runs one stage ahead of its high word
+  assign word_low1   = read_high;
+  assign word_low2   = word_high1;
   assign read_addr   = {read_slot, read_high};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot  <= '0;
       read_high  <= 1'b0;
-      word_low1  <= 1'b0;
       word_high1 <= 1'b0;
-      word_low2  <= 1'b0;
       word_high2 <= 1'b0;
       in_flight  <= '0;
     end else begin
@@ -132,9 +134,7 @@ module cag_record_fifo
       if (read_high) begin
         read_slot <= read_slot + 7'd1;
       end
-      word_low1  <= read_start;
       word_high1 <= read_high;
-      word_low2  <= word_low1;
       word_high2 <= word_high1;
       in_flight  <= in_flight + {1'b0, read_start} - {1'b0, word_high2};
     end

@@ -121,6 +121,10 @@ module cag_union_table
   // Label life
   // --------------------------------------------------------------------------
 
+  // Label 0 is never allocated, so its bit of every set is held at 0 here
+  // rather than left for synthesis to find.
+  localparam label_set_t LABELS = ~label_set_t'(1);
+
   // open: root of a live defect; lost: lost a merge in this row; retire: freed
   // at the next row end; seen: has a pixel in this row.
   label_set_t open;
@@ -164,16 +168,16 @@ module cag_union_table
       seen    <= '0;
       pending <= '0;
     end else if (row_end) begin
-      open    <= open_next & ~closing;
+      open    <= open_next & ~closing & LABELS;
       lost    <= '0;
-      retire  <= lost_next | closing;
+      retire  <= (lost_next | closing) & LABELS;
       seen    <= '0;
-      pending <= (pending & ~take_set) | closing;
+      pending <= ((pending & ~take_set) | closing) & LABELS;
     end else begin
-      open    <= open_next;
-      lost    <= lost_next;
-      seen    <= seen_next;
-      pending <= pending & ~take_set;
+      open    <= open_next & LABELS;
+      lost    <= lost_next & LABELS;
+      seen    <= seen_next & LABELS;
+      pending <= pending & ~take_set & LABELS;
     end
   end
 

@@ -108,9 +108,9 @@ reason = "each reset pin asserts its domain asynchronously and is released throu
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_raster.complete_gray", "u_raster.complete[5]", "u_gate.release_gray",
-          "u_raster.own_alive", "u_raster.own_fault", "u_raster.running",
-          "u_gate.own_alive", "u_gate.own_fault", "u_gate.running",
+from   = ["u_raster.complete_gray_low", "u_raster.complete[5]", "u_gate.release_gray_low", "u_gate.release_count[5]",
+          "u_raster.own_alive", "u_raster.own_fault", "u_raster.own_run",
+          "u_gate.own_alive", "u_gate.own_fault", "u_gate.own_run",
           "u_regs.commit_req", "u_pix_commit.commit_ack", "u_ras_commit.commit_ack",
           "u_regs.pix_snap_req", "u_regs.ras_snap_req", "u_pix_counters.snap_ack", "u_ras_counters.snap_ack"]
 reason = "ring counts in Gray code that step one bit at a time (the top bit of the binary count is the top Gray bit), the ends' alive, run and fault levels, and four-phase handshake requests and acknowledges, each through two flops"
