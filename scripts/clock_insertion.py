@@ -10,6 +10,8 @@ import subprocess
 import sys
 
 CORNERS = ["ss", "tt", "ff"]
+OCV_LATE = 1.05
+OCV_EARLY = 0.95
 
 # Limits in ns: (mode, clock) -> (insertion, skew)
 LIMITS = {
@@ -22,7 +24,8 @@ LIMITS = {
 LINE = re.compile(
     r"clock (?P<clock>\S+) flops (?P<flops>\d+) macro_pins (?P<macro_pins>\d+) "
     r"insertion_min (?P<insertion_min>-?[\d.]+) insertion_max (?P<insertion_max>-?[\d.]+) "
-    r"skew (?P<skew>-?[\d.]+) latest (?P<latest>\S+) "
+    r"skew (?P<skew>-?[\d.]+) skew_min (?P<skew_min>-?[\d.]+) skew_max (?P<skew_max>-?[\d.]+) "
+    r"latest (?P<latest>\S+) "
     r"skew_from (?P<skew_from>\S+) skew_to (?P<skew_to>\S+)$")
 
 
@@ -79,6 +82,7 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     failures = []
+    notes = []
     print(f"{'corner':6} {'clock':10} {'flops':>6} {'macro':>5} "
           f"{'ins min':>8} {'ins max':>8} {'limit':>6} {'skew':>6} {'limit':>6}")
     for corner in CORNERS:
@@ -106,6 +110,10 @@ def main():
                 print(f"{corner:6} {clock:10} {row['flops']:>6} {row['macro_pins']:>5} "
                       f"{float(row['insertion_min']):8.3f} {insertion:8.3f} {insertion_limit:6.2f} "
                       f"{skew:6.3f} {skew_limit:6.2f}")
+                # The same tree read with the 5% OCV derates of setup and hold
+                notes.append(f"{corner:6} {clock:10} with 5% OCV: insertion "
+                             f"{OCV_LATE * insertion:.3f}, skew "
+                             f"{OCV_LATE * float(row['skew_max']) - OCV_EARLY * float(row['skew_min']):.3f}")
                 if insertion > insertion_limit:
                     failures.append(f"{corner} {clock}: insertion {insertion:.3f} ns "
                                     f"over {insertion_limit} ns at {row['latest']}")
@@ -113,6 +121,8 @@ def main():
                     failures.append(f"{corner} {clock}: skew {skew:.3f} ns over "
                                     f"{skew_limit} ns ({row['skew_from']} to {row['skew_to']})")
 
+    for note in notes:
+        print("NOTE", note)
     for failure in failures:
         print("FAIL", failure)
     print("clock insertion:", "FAIL" if failures else "PASS")

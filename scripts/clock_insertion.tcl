@@ -23,6 +23,11 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 
+# Insertion and skew are properties of the tree at the corner. The 5% OCV
+# derates of the mode's SDC are a margin of setup and hold analysis, and
+# would add a tenth of every arrival to the skew, so they are taken off here.
+reset_timing_derate
+
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -102,9 +107,10 @@ dict for {clock entries} $rows {
     if {$skew_min eq "" || $early < $skew_min} { set skew_min $early; set early_pin $name }
     if {$skew_max eq "" || $late > $skew_max} { set skew_max $late; set late_pin $name }
   }
-  puts $report [format "clock %s flops %d macro_pins %d insertion_min %.3f insertion_max %.3f skew %.3f latest %s skew_from %s skew_to %s" \
+  puts $report [format "clock %s flops %d macro_pins %d insertion_min %.3f insertion_max %.3f skew %.3f skew_min %.3f skew_max %.3f latest %s skew_from %s skew_to %s" \
     $clock $flops $macro_pins [sta::time_sta_ui $earliest] [sta::time_sta_ui $latest] \
-    [sta::time_sta_ui [expr {$skew_max - $skew_min}]] $latest_pin $early_pin $late_pin]
+    [sta::time_sta_ui [expr {$skew_max - $skew_min}]] [sta::time_sta_ui $skew_min] [sta::time_sta_ui $skew_max] \
+    $latest_pin $early_pin $late_pin]
 }
 puts $report "unclocked $unclocked"
 close $report
