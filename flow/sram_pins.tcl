@@ -57,7 +57,10 @@ proc connect_supplies {buffer power ground} {
 # ----------------------------------------------------------------------------
 # A read-data pin may drive 27.6 fF at most, and repair leaves the wire to a
 # distant capture register on the pin itself. Each used data output drives
-# one buf_2 just outside the keep-out, and the buffer drives the net.
+# one buf_2 just outside the keep-out, and the buffer drives the net. The
+# short net from the pin is kept from repair rather than the buffer, since
+# repair_design stops (RSZ-3006) where it would buffer ahead of a load that
+# is dont_touch.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set count 0
 foreach inst [$block getInsts] {
@@ -97,7 +100,7 @@ foreach inst [$block getInsts] {
     connect_supplies $buffer $power_net $ground_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells $name]
+    $net setDoNotTouch 1
     incr count
   }
 }
