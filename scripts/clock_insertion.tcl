@@ -26,7 +26,7 @@ read_sdc $::env(CLOCK_SDC)
 # Insertion and skew are properties of the tree at the corner. The 5% OCV
 # derates of the mode's SDC are a margin of setup and hold analysis, and
 # would add a tenth of every arrival to the skew, so they are taken off here.
-reset_timing_derate
+unset_timing_derate
 
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
