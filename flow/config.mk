@@ -114,6 +114,10 @@ export SETUP_SLACK_MARGIN = 0.00
 
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/padding.tcl
 
+# Timing repair would otherwise remove the buffers that the flow puts at the
+# SRAM pins, which hold the pins' slew and load limits.
+export SKIP_BUFFER_REMOVAL = 1
+
 # The stock stage reports run report_checks from the inputs, which does not
 # end once a test pin selects a clock ahead of a port delay's reference
 # pin. The project's own reports cover timing.

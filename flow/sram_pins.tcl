@@ -5,7 +5,13 @@
 # The address and write-mask pins take 0.15 ns of slew at most, and
 # repair_design leaves weak repeaters in front of many of them. Each pin
 # gets a buf_4 just outside the macro's keep-out, which meets the limit at
-# ss, and the buffers are kept from later repair.
+# ss.
+#
+# None of the buffers below is dont_touch, and neither are their nets:
+# repair_design stops (RSZ-3006) where it would buffer ahead of a dont_touch
+# load, and antenna repair (ODB-0373) where it would add a diode to a
+# dont_touch net. Buffer removal is turned off in the flow's settings
+# instead, so that timing repair keeps them.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set offset [expr {int(($::env(MACRO_HALO) + 2.0) * $dbu)}]
@@ -35,7 +41,6 @@ foreach inst [$block getInsts] {
       -load_pins [get_pins $name] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $buffer_name -net_name ${buffer_name}_net
-    set_dont_touch [get_cells $buffer_name]
     incr count
   }
 }
@@ -57,10 +62,7 @@ proc connect_supplies {buffer power ground} {
 # ----------------------------------------------------------------------------
 # A read-data pin may drive 27.6 fF at most, and repair leaves the wire to a
 # distant capture register on the pin itself. Each used data output drives
-# one buf_2 just outside the keep-out, and the buffer drives the net. The
-# short net from the pin is kept from repair rather than the buffer, since
-# repair_design stops (RSZ-3006) where it would buffer ahead of a load that
-# is dont_touch.
+# one buf_2 just outside the keep-out, and the buffer drives the net.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set count 0
 foreach inst [$block getInsts] {
@@ -100,7 +102,6 @@ foreach inst [$block getInsts] {
     connect_supplies $buffer $power_net $ground_net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $net setDoNotTouch 1
     incr count
   }
 }
