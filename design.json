@@ -49,7 +49,8 @@
       "+test=underrun",
       "+test=config",
       "+test=rect_errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=tall_swath"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1254,11 +1254,67 @@ def registers():
     return case
 
 # ----------------------------------------------------------------------------
+# Tall swath
+# ----------------------------------------------------------------------------
+
+
+def tall_swath():
+    """Defects below swath row 2,048, so that y_min and height use bit 11."""
+    case = Case("tall_swath", seed=121)
+    table = uniform_table(100, 100)
+    swath_rows = 2064
+    start_case(case, swath_rows, table, noise=0)
+    case.begin_pass()
+    img = {}
+
+    # V pairs first touched by one beat of row 2054. A lone pixel at the end
+    # of row 2053 holds the accumulator, so both arms' records are fetched
+    # and their first rows compared. Most right arms start higher.
+    merge = 2054
+    tops = ((2048, 2050), (2049, 2051), (2048, 2049), (2050, 2053), (2051, 2050),
+            (2052, 2052), (2046, 2049), (2049, 2047), (2044, 2048), (2053, 2049))
+    for i, (right_top, left_top) in enumerate(tops):
+        beat = 10 + 20 * i
+        for y in range(left_top, merge):
+            put(img, y, 2 * beat - 1, 100 + i)
+        for y in range(right_top, merge):
+            put(img, y, 2 * beat + 2, -100 - i)
+        put(img, merge, 2 * beat, 110 + i)
+        put(img, merge, 2 * beat + 1, -111 - i)
+    put(img, merge - 1, 1001, 127)
+
+    # U shapes that merge on their last row through the accumulator
+    for i, (right_top, left_top) in enumerate(((2048, 2052), (2049, 2050), (2050, 2055),
+                                                (2047, 2049))):
+        left = 520 + 100 * i
+        right = left + 9 + 7 * i
+        for y in range(right_top, 2058):
+            put(img, y, right, 100 + i)
+        for y in range(left_top, 2058):
+            put(img, y, left, -100 - i)
+        for x in range(left, right + 1):
+            put(img, 2058, x, 110 + i)
+
+    # A column across row 2,048, and defects on the swath's last row
+    for y in range(2036, 2051):
+        put(img, y, 960, 100)
+    put(img, swath_rows - 1, 300, 100)
+    put(img, swath_rows - 1, 301, 101)
+    put(img, swath_rows - 2, 700, 102)
+    put(img, swath_rows - 1, 701, 103)
+
+    case.add_swath([full_width(2032, 2063, 1)], img)
+    case.launch()
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0),
+                 (FRAME_ERRS, 0), (STATE, 3), (STATUS, SENT | COMMIT_DONE)])
+    return case
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
 CASES = [workload, reset_pix, reset_ras, reset_apb, records_drop, labels, mask, underrun,
-         config, rect_errors, registers]
+         config, rect_errors, registers, tall_swath]
 
 
 def main():
