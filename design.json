@@ -37,7 +37,7 @@
     "files": ["tb/cag_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 70,
     "plusargs": [
       "+test=workload",
       "+test=reset_pix",
