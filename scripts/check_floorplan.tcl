@@ -168,6 +168,7 @@ foreach master_name {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_
   }
   set centre_x [expr {($x0 + $x1) / 2.0}]
   set centre_y [expr {($y0 + $y1) / 2.0}]
+  set channel_x($master_name) $centre_x
   puts [format "FIGURE block %s %.1f x %.1f um at %.1f %.1f, %.1f um from the east and %.1f um from the north core edge" \
     $master_name [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [um $x0] [um $y0] \
     [um [expr {[$core xMax] - $x1}]] [um [expr {[$core yMax] - $y1}]]]
@@ -323,7 +324,7 @@ foreach bterm [$block getBTerms] {
 
 # pix_clk and shift_clk enter at the middle of their edges. ras_clk and pclk
 # enter where their trees start, over the mask block's cross channel and
-# beside the APB pins, so only their edge is held.
+# just east of the APB pins.
 foreach {clock reset middle} [list pix_clk pix_rst_n $middle_y ras_clk ras_rst_n {} pclk presetn {} shift_clk {} $middle_x] {
   set along [pin_along [$block findBTerm $clock]]
   if {$middle ne "" && abs($along - $middle) > 50 * $dbu} {
@@ -332,6 +333,23 @@ foreach {clock reset middle} [list pix_clk pix_rst_n $middle_y ras_clk ras_rst_n
   if {$reset ne "" && abs([pin_along [$block findBTerm $reset]] - $along) > 50 * $dbu} {
     fail "$reset is not beside $clock"
   }
+}
+if {[info exists channel_x(sky130_sram_2kbyte_1rw1r_32x512_8)]} {
+  set offset [expr {[pin_along [$block findBTerm ras_clk]] - $channel_x(sky130_sram_2kbyte_1rw1r_32x512_8)}]
+  if {abs($offset) > 50 * $dbu} {
+    fail [format "ras_clk stands %.0f um from the mask block's cross channel" [um [expr {abs($offset)}]]]
+  }
+}
+set apb_east {}
+foreach bterm [$block getBTerms] {
+  if {[string match apb_* [$bterm getName]]} {
+    set along [pin_along $bterm]
+    if {$apb_east eq "" || $along > $apb_east} { set apb_east $along }
+  }
+}
+set offset [expr {[pin_along [$block findBTerm pclk]] - $apb_east}]
+if {$offset <= 0 || $offset > 50 * $dbu} {
+  fail [format "pclk stands %.0f um east of the last APB pin, not within 50 um" [um $offset]]
 }
 foreach bterm [$block getBTerms] {
   if {[string match m_rec_* [$bterm getName]] && [pin_along $bterm] > $middle_y} {
@@ -348,26 +366,31 @@ foreach bterm [$block getBTerms] {
 # The pixel mux stands at the die centre, where its tree starts. The
 # rasterizer and APB muxes stand at the roots of their own trees, near their
 # clock pins.
-foreach {pattern pin} {u_pix_clk_mux/* {} u_ras_clk_mux/* ras_clk u_pclk_mux/* pclk} {
+# The APB mux stands about 540 um below its pin, at the centre of the
+# register file that its tree clocks.
+foreach {pattern pin limit} {u_pix_clk_mux/* {} 30 u_ras_clk_mux/* ras_clk 150 u_pclk_mux/* pclk 600} {
   if {$pin eq ""} {
     set target_x $middle_x
     set target_y $middle_y
-    set limit 30
   } else {
     set pin_box [[lindex [[$block findBTerm $pin] getBPins] 0] getBBox]
     set target_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
     set target_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
-    set limit 600
   }
+  set found 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]] ||
         ![string match *__mux2_* [[$inst getMaster] getName]]} continue
+    incr found
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $target_x) +
                         abs(([$box yMin] + [$box yMax]) / 2.0 - $target_y)}]
     if {$distance > $limit * $dbu} {
       fail [format "%s stands %.0f um from its place" [$inst getName] [um $distance]]
     }
+  }
+  if {$found != 1} {
+    fail "$found clock muxes match $pattern, not 1"
   }
 }
 
