@@ -12,6 +12,10 @@ RESULTS      := $(WORK_HOME)/results/sky130hd/otisco_cag/$(FLOW_VARIANT)
 REPORTS      := $(WORK_HOME)/reports/sky130hd/otisco_cag/$(FLOW_VARIANT)
 LOGS         := $(WORK_HOME)/logs/sky130hd/otisco_cag/$(FLOW_VARIANT)
 
+# The signed-off layout is the routed one after the post-route repair
+FINAL        := $(WORK_HOME)/results/sky130hd/otisco_cag/eco
+FINAL_LOGS   := $(WORK_HOME)/logs/sky130hd/otisco_cag/eco
+
 export PDK_ROOT FLOW_HOME
 export TMPDIR := /tmp
 
@@ -82,9 +86,9 @@ timing:
 	    > $(REPORTS)/timing_$(STAGE)_$${mode}_$(CORNER).txt 2>&1 || exit 1; \
 	done
 
-clock-insertion: cts
-	python3 scripts/clock_insertion.py \
-	  --odb $(RESULTS)/4_cts.odb --views $(VIEWS) --out $(REPORTS)/clock
+clock-insertion: eco
+	python3 scripts/clock_insertion.py --odb $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef \
+	  --views $(VIEWS) --out $(REPORTS)/clock
 
 layout-png:
 	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DUMP=$(REPORTS)/layout_boxes.txt \
@@ -93,6 +97,7 @@ layout-png:
 	python3 scripts/layout_png.py $(REPORTS)/layout_boxes.txt $(or $(PNG),$(REPORTS)/layout.png)
 
 include scripts/project_checks.mk
+include scripts/eco.mk
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -101,12 +106,12 @@ HANDOFF := $(CURDIR)/build/handoff
 
 .PHONY: handoff
 
-handoff: final
+handoff: eco
 	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/otisco_cag.gds
+	cp $(FINAL)/6_final.gds $(HANDOFF)/otisco_cag.gds
 	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/scan_chains.txt $(HANDOFF)/
 	for corner in ss tt ff; do \
-	  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner \
+	  HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	  HANDOFF_VIEWS=$(VIEWS) openroad -no_init -exit scripts/handoff.tcl \
 	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
 	done
@@ -118,7 +123,7 @@ SIGNOFF := signoff run signoff/otisco_cag.toml -j $(NUM_CORES)
 
 .PHONY: signoff signoff-run
 
-signoff: final check-floorplan clock-insertion
+signoff: eco check-floorplan clock-insertion
 	$(MAKE) --no-print-directory -k project-checks signoff-run
 
 signoff-run:

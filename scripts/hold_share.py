@@ -69,26 +69,29 @@ def logged_insertions(logs, odb):
         with open(path, errors="replace") as handle:
             total = sum(int(match[1]) for match in INSERTED.finditer(handle.read()))
         if total:
-            counts[name] = total
+            counts[os.path.join(os.path.basename(os.path.normpath(logs)), name)] = total
     return counts
 
 
 def main():
     parser = argparse.ArgumentParser(description="Hold-repair buffer share of standard-cell area")
     parser.add_argument("--odb", required=True, help="database after hold repair")
-    parser.add_argument("--logs", required=True, help="the flow's log folder for that database")
+    parser.add_argument("--logs", required=True, action="append",
+                        help="the flow's log folders up to that database, once for each")
     parser.add_argument("--out", required=True, help="folder for the cell report")
     args = parser.parse_args()
 
     try:
-        for path in (args.odb, args.logs):
+        for path in [args.odb] + args.logs:
             if not os.path.exists(path):
                 raise Failure(f"{path}: missing")
         if shutil.which("openroad") is None:
             raise Failure("openroad is not installed")
         os.makedirs(args.out, exist_ok=True)
         holds, masters = read_report(measure(os.path.abspath(args.odb), args.out))
-        logged = logged_insertions(args.logs, args.odb)
+        logged = {}
+        for folder in args.logs:
+            logged.update(logged_insertions(folder, args.odb))
     except (Failure, OSError) as error:
         print(f"FAIL {error}")
         return 1

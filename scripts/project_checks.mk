@@ -11,9 +11,9 @@ CHECKS := $(CURDIR)/build/checks
 # only with the final database that it belongs to.
 latest_odb = $(or $(lastword $(wildcard $(addprefix $(RESULTS)/,$(addsuffix .odb,$(1))))),$(RESULTS)/6_final.odb)
 
-SCAN_ODB  ?= $(call latest_odb,3_place 4_cts 5_route 6_final)
-HOLD_ODB  ?= $(call latest_odb,4_cts 5_route 6_final)
-HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(RESULTS)/6_final.spef))
+SCAN_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,3_place 4_cts 5_route 6_final))
+HOLD_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,4_cts 5_route 6_final))
+HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(dir $(HOLD_ODB))6_final.spef))
 
 .PHONY: scan-shift reset-xcheck hold-share tt-hold project-checks
 
@@ -39,7 +39,7 @@ reset-xcheck:
 # ----------------------------------------------------------------------------
 hold-share:
 	@mkdir -p $(CHECKS)
-	python3 scripts/hold_share.py --odb $(HOLD_ODB) --logs $(LOGS) \
+	python3 scripts/hold_share.py --odb $(HOLD_ODB) --logs $(LOGS) $(if $(wildcard $(FINAL_LOGS)),--logs $(FINAL_LOGS)) \
 	  --out $(CHECKS)/hold_share > $(CHECKS)/hold_share.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/hold_share.txt; exit $$status
 

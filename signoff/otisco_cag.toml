@@ -9,10 +9,17 @@ patience = 4
 # ----------------------------------------------------------------------------
 # Built files
 # ----------------------------------------------------------------------------
+# The layout is the routed block after the post-route repair (variant eco)
 [files]
 synth = "build/flow/results/sky130hd/otisco_cag/base/1_2_yosys.v"
-odb   = "build/flow/results/sky130hd/otisco_cag/base/6_final.odb"
-gds   = "build/flow/results/sky130hd/otisco_cag/base/6_final.gds"
+odb   = "build/flow/results/sky130hd/otisco_cag/eco/6_final.odb"
+gds   = "build/flow/results/sky130hd/otisco_cag/eco/6_final.gds"
+
+# The post-route repair may only size cells and add buffers, so the logic,
+# the pins and the outline of the routed block stand.
+[frozen]
+start = "build/flow/results/sky130hd/otisco_cag/base/6_final.odb"
+keep  = ["logic", "pins", "outline"]
 
 # ----------------------------------------------------------------------------
 # Modes
