@@ -49,7 +49,8 @@ test or run that covers each. Bench runs are named as they are selected with
      - serious
      - The three test clock muxes sit together at the die centre, each fed
        over a buffered leg from its pin, with the pixel-domain registers
-       grouped around the centre.
+       grouped around the centre. C1 later moved the rasterizer and APB muxes
+       to the roots of their own trees, and the pixel mux stays at the centre.
      - the trial clock tree, the insertion and skew script
    * - R3
      - The complete count jumped several rows in one cycle but crossed in Gray
@@ -205,7 +206,89 @@ test or run that covers each. Bench runs are named as they are selected with
      - serious
      - The rasterizer and APB muxes stand at the roots of their own trees, near
        their pins, and only the pixel mux stays at the centre. The three trees
-       are balanced against each other for shift. This change of the plan
-       has not yet had a review of its own.
-     - the clock-tree run of the run records and the project's insertion and
-       skew script; the floorplan check holds the new mux places
+       are balanced against each other for shift. Section 3 gives the
+       review of this change.
+     - the routed run of the run records and the project's insertion and
+       skew script; the floorplan check holds the new pin and mux places
+
+3 Review of the clock structure change
+=======================================
+
+Change C1 was reviewed on its own after it was made, from the documents and
+scripts alone, by a reviewer who had no part in it. The review kept the change,
+since rooting the rasterizer and APB trees near their pins removes about 3 mm
+of clock wire from each, and raised the findings below. The routed run of the
+run records (*Routed run with the project's clock trees*) settles the first
+four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 48
+
+   * - ID
+     - Finding
+     - Severity
+     - Outcome
+   * - K1
+     - ``pix_clk`` insertion met 3.5 ns by 61 ps on placement estimates, with
+       none of the margin that the plan kept for routing.
+     - serious
+     - Routed and extracted, ``pix_clk`` reads 3.29 ns of insertion and
+       0.57 ns of skew at ss. The pixel mux stays at the die centre, and the
+       margin is 0.21 ns.
+   * - K2
+     - The insertion script began reading insertion and skew without the 5%
+       OCV derates after the derated reading had missed.
+     - serious
+     - The reading is stated once in the plan (section 13.7, Insertion delay),
+       every record names the reading it used, and the script prints the
+       derated figures as notes.
+   * - K3
+     - The shift balance is set once, at ss, and hold between the trees in
+       shift kept only 27 ps at ff on placement estimates.
+     - serious
+     - Sign-off hold in shift on the routed base passed at ss, tt and ff
+       (+0.193, +0.024 and +0.011 ns). The post-route repair repairs hold
+       with 0.1 ns of margin on the extraction.
+   * - K4
+     - Shift-mode hold at the input ports was repaired nowhere in the flow.
+     - moderate
+     - The project's tt hold report found six rectangle inputs at -30 ps on
+       the routed base. The post-route repair adds the shift-mode input
+       delays, so that its hold repair covers them.
+   * - K5
+     - The plan still described the old structure in sections 13.3 to 13.8.
+     - moderate
+     - Sections 13.3, 13.4, 13.6 and 13.8 were brought to the new structure.
+   * - K6
+     - The R2 fix in section 2 still put all three muxes at the centre.
+     - moderate
+     - C1 stands beside R2 and names what replaced it.
+   * - K7
+     - The hand-off Liberty views are written in functional mode only, so no
+       view gives the ``shift_clk`` latency.
+     - moderate
+     - Open. The integration notes give each clock's latency at each corner
+       from the routed run instead.
+   * - K8
+     - The integration notes placed every clock pin at the middle of its edge.
+     - moderate
+     - The notes give the pin places and latencies.
+   * - K9
+     - The rasterizer mux and its root cells sit in the crowded north channel.
+     - moderate
+     - Global routing of the routed run ended with no overflow, and detailed
+       routing with no violation.
+   * - K10
+     - The floorplan check held only the edges of the moved pins, and a
+       missing mux passed.
+     - minor
+     - The check holds both pins and every mux, and fails unless each mux
+       pattern matches exactly one mux. A copy with the rasterizer mux moved
+       300 um fails it.
+   * - K11
+     - Mode switching adds no hazard, but its cover ran on the old netlist.
+     - minor
+     - The scan shift simulation passed on the routed netlist, with and
+       without the reset pins asserted, and the integration notes ask for one
+       ``shift_clk`` period between the steps of entry and exit.

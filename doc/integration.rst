@@ -17,9 +17,9 @@ pins on met5. Its behaviour at the ports and registers is specified in
 2 Clocks
 ========
 
-The block takes four clocks, each at the middle of its edge or near it, as
-listed below. The functional clocks are asynchronous to each other, and every
-crossing between them is inside the block.
+The block takes four clocks, as listed below. The functional clocks are
+asynchronous to each other, and every crossing between them is inside the
+block.
 
 =========== ========== ======= ============================================ ==============
 Clock       Frequency  Edge    Source                                       Mode
@@ -29,6 +29,24 @@ ras_clk     62.5 MHz   north   recipe DMA                                   func
 pclk        25 MHz     north   APB                                          func
 shift_clk   20 MHz     south   chip test and debug controller               shift
 =========== ========== ======= ============================================ ==============
+
+The clock and reset pins stand as listed below, in um from the die's lower
+left corner (die 2170.74 x 2205.92 um). Each latency is the mean arrival of
+the clock at the block's registers on the routed and extracted block, in ns.
+
+=========== ======= ================ ============== ======= ======= =======
+Pin         Edge    Place (x, y)     Reset pin      ss      tt      ff
+=========== ======= ================ ============== ======= ======= =======
+pix_clk     west    0.0, 1103.3      pix_rst_n      3.07    1.73    1.14
+ras_clk     north   1347.6, 2205.9   ras_rst_n      2.43    1.35    0.88
+pclk        north   585.4, 2205.9    presetn        2.02    1.12    0.75
+shift_clk   south   1085.4, 0.0      none           3.38    1.89    1.24
+=========== ======= ================ ============== ======= ======= =======
+
+``pix_clk`` and ``shift_clk`` enter at the middle of their edges, ``ras_clk``
+above the mask block's cross channel and ``pclk`` just east of the APB pins.
+Each reset pin stands 20 um from its clock, and ``test_mode`` and ``scan_en``
+20 um either side of ``shift_clk``.
 
 Port budgets count from the mean arrival of each clock at the block's own
 registers, and the block's insertion delay is up to 3.5 ns for a functional
@@ -89,7 +107,9 @@ Step  Entry                                        Exit
 4     shift with ``shift_clk``                     restart the functional clocks
 ===== ============================================ ============================================
 
-``scan_en`` is set first on entry and cleared last on exit. While ``test_mode``
+``scan_en`` is set first on entry and cleared last on exit. Both signals fan
+out across the whole die, so each step waits at least one ``shift_clk`` period
+(50 ns) before the next. While ``test_mode``
 is 1 the internal resets are held released, so a dump taken while a reset pin is
 low still shifts every flop, and the SRAM chip selects are held inactive, so the
 memories keep their contents. The chain definition file delivered with the

@@ -25,7 +25,12 @@ clocking from which the block is built.
 
 The RTL was frozen at commit 02d0e6a, which set ``LABEL_DEPTH`` to 148. A later
 change to the RTL needs a reason from a report, a review or a failing test,
-named in its commit.
+named in its commit. One such change followed (commit a587846). The sign-off
+comparison of the netlist with the RTL could not match registers that
+synthesis had merged with an equal register, flattened out of an unpacked array
+or rewritten as constant, so each duplicate became a wire of the register it
+equalled, the constant bits of label 0 were written as constants and the two
+arrays were packed. The behaviour at the ports is unchanged.
 
 The main figures of the block are listed below.
 
@@ -1102,7 +1107,7 @@ below are in um from the core's lower-left corner for a core of 2,190 um.
      - 1,059.6 x 895.0
      - 1,050.4 to 2,110.0
      - 71.9 to 966.9
-     - south-east, 80 um from the east edge, 210 um below the mask block
+     - south-east, 80 um from the east edge, about 198 um below the mask block
 
 In the 1 KB block the label row sits at the upper left, nearest the labeler and
 the die centre. The two feature SRAMs, which are read together, sit on the
@@ -1137,9 +1142,9 @@ Channel                            Width (um) Use
 ================================== ========== =============================================
 Cross channels                     100        read ports, 217 met2 or 147 met3 tracks
 Mask block to north and east edges 80         outer port 0 faces of the mask macros
-Between the blocks                 210        port 0 of the mask block's lower row and of
-                                              the 1 KB block's upper row, the test clock
-                                              muxes
+Between the blocks                 196        port 0 of the mask block's lower row and of
+                                              the 1 KB block's upper row, the pixel test
+                                              clock mux
 1 KB block to south edge           72         port 0 of the 1 KB block's lower row
 ================================== ========== =============================================
 
@@ -1151,8 +1156,8 @@ at RTL freeze.
 13.4 Block pins
 ---------------
 
-Signal pins are on met2 and met3, never above met4, as listed below. Every
-clock enters near the middle of its edge, and each reset sits beside its clock.
+Signal pins are on met2 and met3, never above met4, as listed below. Each
+reset sits beside its clock.
 
 ======= ================================================================ ======
 Edge    Pins                                                             Count
@@ -1196,8 +1201,10 @@ between the two macro blocks near its west end, and is fed over one buffered
 leg from the middle of the west edge. The rasterizer mux stands at the north
 end of the mask block's cross channel and the APB mux under the APB pins, each
 at the root of its own tree, so that neither clock runs to the centre and back.
-``shift_clk`` reaches the three muxes over one leg and a distribution whose
-branches are matched at the mux inputs.
+``shift_clk`` reaches the pixel mux over one leg and the other two muxes over
+lines from there. Each mux's shift input is then delayed until the shift
+arrival at the mux plus its tree's latest sink matches the latest of the three,
+so that the three trees end together in shift at ss.
 
 Each tree is built by the flow's own hook from its sinks up. Leaves take up to
 20 flops within 350 um of wire, second-level nodes up to eight leaves within
@@ -1241,17 +1248,26 @@ shift_clk  1.2 mm, 0.70   0.65   2.0 mm, 1.16       1.6 mm, 0.93+0.85  3.1      
 The margin is 0.3 to 0.5 ns for the functional clocks and about 0.9 ns for
 ``shift_clk``. A trial clock tree on the first placement measures insertion at
 ss before the outline is fixed. Insertion runs from the clock port to every flop
-and SRAM clock pin, and is held at ss, tt and ff.
+and SRAM clock pin, and is held at ss, tt and ff. Insertion and skew are read
+at each corner's own cell and wire delays. The 5% OCV derates belong to setup
+and hold analysis and are not applied to them.
+
+The table above is the estimate from which the plan started. As built, the
+muxes are ``mux2_8``, the lines are ``buf_16`` stages, and the rasterizer and
+APB legs are short since their muxes stand near their pins (section 13.6). On
+the routed and extracted block the trees reach, at ss, 3.29 ns for
+``pix_clk``, 2.53 ns for ``ras_clk``, 2.11 ns for ``pclk`` and 3.59 ns for
+``shift_clk``, with skews of 0.58, 0.40, 0.30 and 0.58 ns.
 
 13.8 Skew
 ---------
 
 Skew within each functional domain is at most 0.6 ns. In shift, skew across all
 flops is at most 0.8 ns, which is shared as 0.6 ns within each tree and 0.2 ns
-between the trees' mean insertions below the muxes. By the estimates above the
-three trees come out within 0.1 ns of each other below the muxes, since each
-reaches about 1.5 mm. Chains stay within one domain, so no shift path crosses
-between trees.
+between the trees. The three trees differ in depth, so they are balanced for
+shift at the mux inputs as section 13.6 describes. Chains stay within one
+domain, but the functional paths between domains are timed in shift as well,
+since one clock drives all three trees, and hold is repaired across them.
 
 The kit's SRAM model drives its read data unknown 1 ns after the clock edge that
 follows the read, so a capture register clocked more than 1 ns after its macro

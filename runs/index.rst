@@ -17,8 +17,18 @@ trial    e84b862  clock tree   +0.01     0         +0.02      n/a        n/a   3
 r1       1bd2db0  global route n/a       n/a       n/a        78         n/a   n/a        route_r1_congestion.rst
 r2       2fb9b9c  GDS, signoff -0.022    -0.022    +0.041     0          0     399,499    signoff_r2.rst
 d3       a67b07a  clock tree   +0.087    0         +0.101     n/a        n/a   378,696    clock_trees.rst
+r3       b8c79d6  global route n/a       n/a       n/a        n/a        n/a   n/a        signoff_r4.rst
+r4       5df7bcb  GDS, signoff +0.039    0         +0.011     0          0     392,410    signoff_r4.rst
+eco1     r4       GDS, signoff -0.007    -0.007    n/a        0          0     n/a        signoff_r4.rst
+eco      0098ead  GDS, signoff -0.055    -0.129    +0.056     0          0     395,140    signoff_r4.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
 the clock tree only, with placement estimates. run1 and run2 synthesized ``LABEL_DEPTH`` = 256 before it was set to 148, which
 ``synthesis_label_depth.rst`` records.
+
+r3 stopped twice in global routing's repair on the SRAM pin buffers. r4 is the
+base flow on a clean checkout; eco1 is a first post-route repair round on r4
+without the margins, and eco the committed repair stage on r4. Hold for the
+routed runs is the worst over both modes and all three corners, from
+sign-off.

@@ -12,59 +12,72 @@ two modes (`func`, `shift`).
 
 ![Routed layout](runs/otisco_cag_routed.png)
 
-The picture is the routed design of `runs/signoff_r2.rst`: the mask SRAMs in
+The picture is the routed design of `runs/signoff_r4.rst`: the mask SRAMs in
 the north-east, the 1 KB SRAMs in the south-east, the labeler and union table
 (green) west of them, the rasterizer and register file in the north-west and
 clock cells in red.
 
 ## Status
 
-The table gives each target against the latest routed run, recorded in
-`runs/signoff_r2.rst` (layout built from commit 2fb9b9c with the trial clock
-tree; the sign-off configuration and cases of commit 1a8ce1a). SRAM timing
-rests on the kit's typical-only Liberty, so every figure on a path through an
-SRAM is an estimate.
+The design is not signed off. The latest whole sign-off run, recorded in
+`runs/signoff_r4.rst`, judged the layout that `make eco` builds from commit
+0098ead: the flow from synthesis to GDS on a clean checkout (RTL of commit
+a587846, the project's own clock trees) and the post-route repair on its
+routed database. It gave SIGNOFF FAIL. Two checks fail on the layout,
+electrical (62 slew misses at ss) and slack (setup at ss by 55 ps on three
+endpoints), and both now stand in `signoff/pending` with their causes. The
+rtl and clocks checks failed only on rows of the pending list that nothing
+failed under any more, which are removed. The other 27 checks passed, and
+three had nothing to judge. SRAM timing rests on the kit's typical-only Liberty, so
+every figure on a path through an SRAM is an estimate. Insertion and skew are
+read at each corner's own delays, without the 5% OCV derates of setup and hold
+analysis.
+
+The run was made in steps on one clean checkout (`make final`, then
+`make eco`, then the project's checks and `signoff run`), which are the steps
+of `make signoff`; `make signoff` itself was not run end to end on this
+commit. The table gives each target against that run and the project's
+scripts on the same database.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup, func, ss with 5% OCV | slack >= 0 | -0.022 ns (one endpoint) | open |
-| Setup, shift, ss | slack >= 0 | +18.73 ns | met |
-| Hold, func, ss / tt / ff | slack >= 0 | +0.301 / +0.067 / +0.041 ns | met |
-| Hold, shift, ss / tt / ff | slack >= 0 | -0.671 / -0.442 / -0.334 ns | open |
-| Hold-repair buffers, all modes and corners | <= 8% of cell area | 0.83% (326 cells) | figure met, check open |
-| Insertion, functional clocks, ss | <= 3.5 ns | pix 5.32, ras 4.70, pclk 4.17 ns | open |
-| Insertion, shift_clk through its muxes, ss | <= 4.0 ns | 5.46 ns | open |
-| Skew within each functional domain, ss | <= 0.6 ns | pix 1.54, ras 1.12, pclk 0.71 ns | open |
-| Skew across all flops in shift, ss | <= 0.8 ns | 2.26 ns | open |
+| Setup, func, ss with 5% OCV | slack >= 0 | -0.055 ns (3 endpoints); +0.039 ns before the post-route repair | open |
+| Setup, shift, ss | slack >= 0 | +19.45 ns | met |
+| Hold, func, ss / tt / ff | slack >= 0 | +0.322 / +0.170 / +0.097 ns | met |
+| Hold, shift, ss / tt / ff | slack >= 0 | +0.314 / +0.129 / +0.056 ns | met |
+| Hold at tt, project report, func / shift | slack >= 0 | +0.171 / +0.086 ns | met |
+| Slew, load and fanout | kit and design limits | 62 slew misses at ss, 1 at tt, no load or fanout miss | open |
+| Clock-pin slew | <= 150 ps | 124 ps | met |
+| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.11% (430 cells) | met |
+| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.29, ras 2.53, pclk 2.11 ns | met |
+| Insertion, shift_clk through its muxes, ss | <= 4.0 ns | 3.59 ns | met |
+| Skew within each functional domain, ss | <= 0.6 ns | pix 0.58, ras 0.40, pclk 0.30 ns | met |
+| Skew across all flops in shift, ss | <= 0.8 ns | 0.58 ns | met |
 | Starting utilization | 48% | 47.92% at the floorplan | met |
-| Outline aspect ratio | <= 1.5 | 1.02 (2150.96 x 2184.16 um core) | met |
-| Static IR drop, VPWR and VGND | <= 3% (block's own share 1.5%) | 0.039% | met |
+| Outline aspect ratio | <= 1.5 | 1.02 (2150.50 x 2184.16 um core) | met |
+| Static IR drop, VPWR and VGND | <= 3% (block's own share 1.5%) | 0.039% (0.70 mV) | met |
 | Throughput | one row per 512 cycles | 512 cycles (bench workload) | met |
-| Cells | about 36,000 | 36,047 synthesized (LABEL_DEPTH 148) | met |
+| Cells | about 36,000 | 35,899 synthesized (LABEL_DEPTH 148) | met |
+| Netlist against RTL, equivalence, crossings | pass | pass | met |
 | DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | met |
 | Scan chains flushed | all eight | all eight, also with resets asserted | met |
-| Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% lines, mutants 26/30 and 17/20) | met |
+| Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% of lines, mutants 26/30 and 17/20) | met |
 
-Not closed: setup at ss by 22 ps, shift-mode hold, clock insertion and skew,
-clock-pin slew under the gated branches, SRAM pin slew and load, one scan
-input without a port buffer, and the sign-off check that compares the netlist
-with the RTL.
-
-Since that run the flow builds its own clock trees (`runs/clock_trees.rst`,
-commit 6661629). At the clock-tree stage, with placement estimates and not yet
-routed, they reach at ss pix_clk 3.61/0.62, ras_clk 2.74/0.57, pclk 2.32/0.48
-and shift_clk 3.85/0.73 ns (insertion/skew), with shift-mode hold met at every
-corner and a worst clock-pin slew of 129 ps at tt. pix_clk still misses both
-targets at ss by about 0.1 ns. The next routed run uses these trees.
-
-The design is not signed off. `signoff/pending` lists every open item with its
-figure and reason.
+Closed in this round: the netlist-to-RTL comparison, shift-mode hold, clock
+insertion and skew, clock-pin slew, SRAM read-data load, the scan-input port
+buffer and the project's tt hold report. Open: the slew misses and the setup
+miss above. The repair's own timer reads the setup path about 0.27 ns better
+than sign-off, and antenna repair after its last repair_design adds the diodes
+behind most of the slew misses.
 
 ## RTL freeze
 
 The RTL was frozen at commit 02d0e6a (`LABEL_DEPTH` = 148). A later change to
 `rtl/` needs a reason from a report, a review or a failing test, named in its
-commit.
+commit. One change followed, at commit a587846: the sign-off comparison of the
+netlist with the RTL failed on registers that synthesis had merged, flattened
+or rewritten as constant, so those registers were written out of the RTL
+(*Otisco-CAG plan*, section 1).
 
 ## Documents
 
@@ -102,7 +115,8 @@ Python 3, with the sky130A PDK in `/opt/pdk`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make final` | the flow to a stage, each stage saved as a database in `build/flow/results` |
-| `make signoff` | the flow to GDS, the project's own checks and the whole `signoff` run |
+| `make eco` | the post-route repair of the routed block, as flow variant `eco`, which sign-off judges |
+| `make signoff` | the flow to GDS, the post-route repair, the project's own checks and the whole `signoff` run |
 | `make project-checks` | scan shift simulation, four-state reset check, hold-buffer share and tt hold report |
 | `make check-floorplan`, `make clock-insertion` | the floorplan and scan targets, and insertion delay and skew at ss, tt and ff |
 
