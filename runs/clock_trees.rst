@@ -105,6 +105,10 @@ The clock tree stage reported:
    [INFO RSZ-0098] No setup violations found
    [INFO RSZ-0032] Inserted 302 hold buffers.
 
+Every insertion and skew figure in this record was read with the mode
+constraints' 5% OCV derates, as the insertion script then did. Read at each
+corner's own delays, the after figures at ss are 3.439/0.294 (pix_clk),
+2.605/0.323 (ras_clk), 2.212/0.271 (pclk) and 3.666/0.379 ns (shift_clk).
 The before figures are the trial tree on the placement of
 ``trial_clock_tree.rst``. The after figures come from synthesis, floorplan,
 placement and the clock tree stage run again with these files on the current

@@ -63,6 +63,13 @@ scripts on the same database.
 | Scan chains flushed | all eight | all eight, also with resets asserted | met |
 | Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% of lines, mutants 26/30 and 17/20) | met |
 
+The mutant draws catch 26 of 30 and 17 of 20. The survivors were examined
+against the specification and no test was found that the specification can
+judge: 23 and 90 add SRAM reads whose data is never used, 32 and 99 change
+which root wins a merge, which the specification leaves free, 31 and 93 need
+counts 32,768 rows apart, which no bench run reaches, and 6 moves a snapshot
+handshake one cycle earlier after a pixel reset with the same counts.
+
 Closed in this round: the netlist-to-RTL comparison, shift-mode hold, clock
 insertion and skew, clock-pin slew, SRAM read-data load, the scan-input port
 buffer and the project's tt hold report. Open: the slew misses and the setup
