@@ -199,7 +199,9 @@ Total                                              3 %     54 mV
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below from the signed-off database. Timing
+``make handoff`` builds the views below from the routed database after the
+post-route repair, each timing view in a session of its own corner. Until the
+block is signed off they carry the open items of its pending list. Timing
 views that involve the SRAMs at ss and ff rest on the SRAMs' typical-only
 Liberty view and are estimates.
 

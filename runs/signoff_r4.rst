@@ -152,5 +152,5 @@ Two sign-off checks stay open, each in the pending list with its figure.
   stage of the size of that gap, or finding the gap's cause, is the next step.
 
 The record of the run's main figures (``runs/signoff.csv``) was renewed from
-the eco layout by a run of the checks that give them. The hand-off views were
-not rebuilt from this layout.
+the eco layout by a run of the checks that give them. ``make handoff`` then built the hand-off views from
+the eco layout, one session for each corner (3 minutes).
