@@ -23,22 +23,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ----------------------------------------------------------------------------
 # Extracted parasitics
 # ----------------------------------------------------------------------------
-# Extraction rewrites the wires in a form that the detailed router rejects
-# (DRT-1010), so it runs here only after routing. The parasitics before
-# repair are the final stage's SPEF, which must be newer than the database.
-set base_spef [env_var_or_empty ECO_SPEF]
-if {$base_spef eq "" || ![file exists $base_spef]
-    || [file mtime $base_spef] < [file mtime $::env(ECO_ODB)]} {
-  utl::error FLW 984 "no SPEF newer than $::env(ECO_ODB), run the final stage again"
-}
+# The parasitics before repair are the kit's corner extraction of the routed
+# database (eco_extract.tcl, in a session of its own), which must be newer
+# than the database.
+source [file join [file dirname [info script]] corner_rc.tcl]
 
-proc read_parasitics {spef} {
+proc read_parasitics {dir} {
   foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $spef
+    log_cmd read_spef -corner $corner $dir/$corner.spef
   }
 }
 
-read_parasitics $base_spef
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF_DIR)/$corner.spef
+  if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(ECO_ODB)]} {
+    utl::error FLW 984 "no $corner SPEF newer than $::env(ECO_ODB), run eco_extract.tcl"
+  }
+}
+read_parasitics $::env(ECO_SPEF_DIR)
 est::set_parasitics_src placement
 
 # ----------------------------------------------------------------------------
@@ -124,8 +126,70 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
   return 0
 }
-# Repair aims 20% inside the slew and load limits, since sign-off's own
-# extraction reads some long nets slower than the flow's.
+# An SRAM input pin whose driver stands more than 200 um away (the macros'
+# data pins face away from much of their logic, so that such nets run
+# around the macro) gets a buf_8 just outside the keep-out beside it. The
+# long wire then ends at a gate area of 0.74 um2 in place of the SRAM pin's
+# 0.06, and needs no string of antenna diodes: the routed layout had up to
+# 53 on one such net, which broke the slew limit. The diodes on these nets
+# are removed, and antenna repair after routing adds what is still needed.
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The point just outside the keep-out on the macro edge nearest the pin
+proc beside_pin {inst iterm} {
+  set dbu      [[ord::get_db_block] getDbUnitsPerMicron]
+  set keep_out [expr {int(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+  set macro [$inst getBBox]
+  lassign [pin_point $iterm] pin_x pin_y
+  set distances [list \
+    [list [expr {$pin_x - [$macro xMin]}] [expr {[$macro xMin] - $keep_out}] $pin_y] \
+    [list [expr {[$macro xMax] - $pin_x}] [expr {[$macro xMax] + $keep_out}] $pin_y] \
+    [list [expr {$pin_y - [$macro yMin]}] $pin_x [expr {[$macro yMin] - $keep_out}]] \
+    [list [expr {[$macro yMax] - $pin_y}] $pin_x [expr {[$macro yMax] + $keep_out}]]]
+  lassign [lindex [lsort -integer -index 0 $distances] 0] distance x y
+  list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set input_buffers 0
+set diodes_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
+    lassign [pin_point $iterm] pin_x pin_y
+    set driver_distance -1
+    set diodes {}
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$other getInst]
+      } elseif {[$other isOutputSignal]} {
+        lassign [pin_point $other] x y
+        set driver_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      }
+    }
+    if {$driver_distance <= 200.0 * $dbu} continue
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+      incr diodes_removed
+    }
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    set name [regsub -all {[/\[\]]} "eco_in_$pin" _]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta::find_pin $pin] \
+      -location [beside_pin $inst $iterm] -buffer_name $name -net_name ${name}_net
+    incr input_buffers
+  }
+}
+utl::info FLW 988 "$input_buffers SRAM input pins get a buffer at the pin,\
+  $diodes_removed antenna diodes removed from their nets"
+
+# Repair aims 20% inside the slew and load limits, since the
+# nets that repair changes are estimated from placement until they are
+# routed and extracted.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 repair_design_helper
@@ -133,17 +197,9 @@ repair_design_helper
 # An SRAM read-data pin whose nearest load stands more than 45 um away gets
 # a buf_4 just outside the keep-out that takes all its loads, since repair
 # leaves such pins over their load limit.
-proc pin_point {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-set dbu      [$block getDbUnitsPerMicron]
-set keep_out [expr {int(($::env(MACRO_HALO) + 2.0) * $dbu)}]
 set pin_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set macro [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
@@ -158,22 +214,19 @@ foreach inst [$block getInsts] {
     }
     if {![llength $loads] || $nearest <= 45.0 * $dbu} continue
 
-    set distances [list \
-      [list [expr {$pin_x - [$macro xMin]}] [expr {[$macro xMin] - $keep_out}] $pin_y] \
-      [list [expr {[$macro xMax] - $pin_x}] [expr {[$macro xMax] + $keep_out}] $pin_y] \
-      [list [expr {$pin_y - [$macro yMin]}] $pin_x [expr {[$macro yMin] - $keep_out}]] \
-      [list [expr {[$macro yMax] - $pin_y}] $pin_x [expr {[$macro yMax] + $keep_out}]]]
-    lassign [lindex [lsort -integer -index 0 $distances] 0] distance x y
     set name [regsub -all {[/\[\]]} "eco_pin_[$inst getName]/[[$iterm getMTerm] getName]" _]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $name -net_name ${name}_net
+      -location [beside_pin $inst $iterm] -buffer_name $name -net_name ${name}_net
     incr pin_buffers
   }
 }
 utl::info FLW 989 "$pin_buffers SRAM read-data pins get a buffer at the pin"
 global_connect
 
+# With the kit's corner extraction the flow's setup slack came within a few
+# tens of picoseconds of sign-off's; repair aims 50 ps beyond zero to cover
+# what the rerouted nets change.
+set ::env(SETUP_SLACK_MARGIN) 0.05
 repair_timing_helper -setup
 repair_timing_helper -hold
 rename design_is_routed {}
@@ -354,11 +407,9 @@ log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 # ----------------------------------------------------------------------------
 # Timing on the new extraction
 # ----------------------------------------------------------------------------
-set after_spef $::env(OBJECTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $after_spef
-read_parasitics $after_spef
+set after_spefs $::env(OBJECTS_DIR)/5_4_eco_rc
+extract_corner_spefs $after_spefs
+read_parasitics $after_spefs
 
 report_worst_slack -max
 report_worst_slack -min

@@ -21,12 +21,29 @@ $(ECO_SOURCE)/6_final.odb:
 	$(MAKE) --no-print-directory final FLOW_VARIANT=$(ECO_FROM)
 
 # ----------------------------------------------------------------------------
+# Corner parasitics of the source variant
+# ----------------------------------------------------------------------------
+# The kit's slow and fast extraction, in a session of its own, since the
+# repair round routes after it.
+ECO_SPEF_DIR := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco/$(ECO_FROM)_rc
+ECO_SPEFS    := $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef
+
+$(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb flow/eco_extract.tcl flow/corner_rc.tcl
+	@mkdir -p $(ECO_SPEF_DIR)
+	ECO_ODB=$< ECO_SPEF_DIR=$(ECO_SPEF_DIR) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/eco_extract.tcl > $(ECO_SPEF_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(ECO_SPEF_DIR)/extract.log; exit 1; }
+
+$(ECO_SPEF_DIR)/fast.spef: $(ECO_SPEF_DIR)/slow.spef
+
+# ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 # The repaired database stands in for the routed one of variant eco, so
 # that the flow's own fill, report and GDS steps finish it unchanged.
-$(ECO_RESULTS)/5_route.odb: $(ECO_SOURCE)/6_final.odb flow/eco.tcl flow/flow.sdc | views
-	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF=$(ECO_SOURCE)/6_final.spef \
+$(ECO_RESULTS)/5_route.odb: $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl \
+                            flow/corner_rc.tcl flow/flow.sdc | views
+	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_RESULTS)/5_route.sdc: $(ECO_RESULTS)/5_route.odb
