@@ -32,6 +32,11 @@ read_db $::env(HANDOFF_ODB)
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
+# The kit's corner rules and nominal cut resistances, as in the post-route
+# repair (flow/corner_rc.tcl).
+source [file join [file dirname [info script]] .. flow corner_rc.tcl]
+set_kit_cut_resistances
+define_process_corner -ext_model_index 0 X
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
 extract_parasitics -ext_model_file $rules
 write_spef $out/otisco_cag_$corner.spef
@@ -40,8 +45,15 @@ read_spef $out/otisco_cag_$corner.spef
 # ----------------------------------------------------------------------------
 # Timing model in functional mode
 # ----------------------------------------------------------------------------
+# The model is written without the constraints' driving cell on the inputs:
+# write_timing_model adds the driving cell's delay into every arc from an
+# input, clock inputs too, and the integrating block sees its own driver.
 set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_checked
+proc set_driving_cell {args} {}
 read_sdc constraints/func.sdc
+rename set_driving_cell {}
+rename set_driving_cell_checked set_driving_cell
 write_timing_model -library_name otisco_cag_$corner $out/otisco_cag_$corner.lib
 
 # ----------------------------------------------------------------------------
