@@ -110,11 +110,11 @@ handoff: eco
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL)/6_final.gds $(HANDOFF)/otisco_cag.gds
 	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/scan_chains.txt $(HANDOFF)/
-	for corner in ss tt ff; do \
+	for corner in ss tt ff; do for mode in func shift; do \
 	  HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner \
-	  HANDOFF_VIEWS=$(VIEWS) openroad -no_init -exit scripts/handoff.tcl \
-	    > $(HANDOFF)/handoff_$$corner.log 2>&1 || exit 1; \
-	done
+	  HANDOFF_MODE=$$mode HANDOFF_VIEWS=$(VIEWS) openroad -no_init -exit scripts/handoff.tcl \
+	    > $(HANDOFF)/handoff_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
 
 # ----------------------------------------------------------------------------
 # Sign-off

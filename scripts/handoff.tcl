@@ -2,9 +2,17 @@
 # handoff.tcl : hand-off views of one corner from the final database
 # ============================================================================
 
-# HANDOFF_ODB, HANDOFF_OUT, HANDOFF_CORNER (ss, tt, ff), HANDOFF_VIEWS
+# HANDOFF_ODB, HANDOFF_OUT, HANDOFF_CORNER (ss, tt, ff), HANDOFF_VIEWS,
+# HANDOFF_MODE (func, the default, or shift). The func session of a corner
+# extracts its SPEF and writes otisco_cag_CORNER.lib; the shift session reads
+# that SPEF and writes otisco_cag_shift_CORNER.lib, whose shift_clk arcs give
+# the scan ports' timing and the shift clock's latency.
 
 set corner $::env(HANDOFF_CORNER)
+set mode   [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+if {$mode ni {func shift}} {
+  error "HANDOFF_MODE is $mode, not func or shift"
+}
 set out    $::env(HANDOFF_OUT)
 set kit    $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
@@ -32,18 +40,23 @@ read_db $::env(HANDOFF_ODB)
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The kit's corner rules and nominal cut resistances, as in the post-route
-# repair (flow/corner_rc.tcl).
-source [file join [file dirname [info script]] .. flow corner_rc.tcl]
-set_kit_cut_resistances
-define_process_corner -ext_model_index 0 X
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
-extract_parasitics -ext_model_file $rules
-write_spef $out/otisco_cag_$corner.spef
-read_spef $out/otisco_cag_$corner.spef
+set spef $out/otisco_cag_$corner.spef
+if {$mode eq "func"} {
+  # The kit's corner rules and nominal cut resistances, as in the post-route
+  # repair (flow/corner_rc.tcl).
+  source [file join [file dirname [info script]] .. flow corner_rc.tcl]
+  set_kit_cut_resistances
+  define_process_corner -ext_model_index 0 X
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_rules($corner).calibre
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+} elseif {![file exists $spef] || [file mtime $spef] < [file mtime $::env(HANDOFF_ODB)]} {
+  error "no $corner SPEF newer than the database: run the func session first"
+}
+read_spef $spef
 
 # ----------------------------------------------------------------------------
-# Timing model in functional mode
+# Timing model of the mode
 # ----------------------------------------------------------------------------
 # The model is written without the constraints' driving cell on the inputs:
 # write_timing_model adds the driving cell's delay into every arc from an
@@ -51,10 +64,15 @@ read_spef $out/otisco_cag_$corner.spef
 set ::clock_tree_built 1
 rename set_driving_cell set_driving_cell_checked
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 rename set_driving_cell {}
 rename set_driving_cell_checked set_driving_cell
-write_timing_model -library_name otisco_cag_$corner $out/otisco_cag_$corner.lib
+if {$mode eq "func"} {
+  write_timing_model -library_name otisco_cag_$corner $out/otisco_cag_$corner.lib
+} else {
+  write_timing_model -library_name otisco_cag_shift_$corner $out/otisco_cag_shift_$corner.lib
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Corner-free views, written once with the typical corner
