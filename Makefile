@@ -15,6 +15,8 @@ LOGS         := $(WORK_HOME)/logs/sky130hd/otisco_cag/$(FLOW_VARIANT)
 # The signed-off layout is the routed one after the post-route repair
 FINAL        := $(WORK_HOME)/results/sky130hd/otisco_cag/eco
 FINAL_LOGS   := $(WORK_HOME)/logs/sky130hd/otisco_cag/eco
+# The kit's corner extraction of the final database (flow/eco_extract.tcl)
+FINAL_RC     := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco/final_rc
 
 export PDK_ROOT FLOW_HOME
 export TMPDIR := /tmp
@@ -86,8 +88,8 @@ timing:
 	    > $(REPORTS)/timing_$(STAGE)_$${mode}_$(CORNER).txt 2>&1 || exit 1; \
 	done
 
-clock-insertion: eco
-	python3 scripts/clock_insertion.py --odb $(FINAL)/6_final.odb --spef $(FINAL)/6_final.spef \
+clock-insertion: eco $(FINAL_RC)/slow.spef
+	python3 scripts/clock_insertion.py --odb $(FINAL)/6_final.odb --spef-dir $(FINAL_RC) \
 	  --views $(VIEWS) --out $(REPORTS)/clock
 
 layout-png:

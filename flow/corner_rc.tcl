@@ -5,7 +5,8 @@
 # resistance, and read setup about a quarter of a nanosecond better at the
 # slow corner than an extraction with the kit's corner rules. These
 # procedures extract with the kit's calibre rules (maximum RC for the slow
-# corner, minimum for the fast one) and the kit's nominal cut resistances.
+# corner, minimum for the fast one, nominal for the typical one) and the
+# kit's nominal cut resistances.
 # Sourced by eco_extract.tcl and eco.tcl.
 
 # Cut resistances from the kit's nominal technology LEF. Each of the five
@@ -41,14 +42,14 @@ proc set_kit_cut_resistances {} {
   }
 }
 
-# Writes DIR/slow.spef and DIR/fast.spef. Extraction rewrites the wires in
+# Writes DIR/slow.spef, DIR/fast.spef and DIR/typical.spef. Extraction rewrites the wires in
 # a form that the detailed router rejects (DRT-1010): run it only on a
 # database that is written already and routes no more.
 proc extract_corner_spefs {dir} {
   set_kit_cut_resistances
   define_process_corner -ext_model_index 0 X
   file mkdir $dir
-  foreach {corner rules} {slow max fast min} {
+  foreach {corner rules} {slow max fast min typical nom} {
     extract_parasitics -ext_model_file \
       $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $dir/$corner.spef

@@ -1,13 +1,14 @@
 # ============================================================================
-# eco_extract.tcl : corner parasitics of the routed database before repair
+# eco_extract.tcl : corner parasitics of a routed database
 # ============================================================================
 # Extracts ECO_ODB once for each corner (procedures in corner_rc.tcl) in a
 # session of its own, since extraction leaves wires that the detailed router
-# of the repair round would reject.
+# of the repair round would reject. Used before the repair round and for the
+# project's clock and hold figures on the final database.
 #
 # Inputs (environment):
 #   ECO_ODB        routed database
-#   ECO_SPEF_DIR   folder for slow.spef and fast.spef
+#   ECO_SPEF_DIR   folder for slow.spef, fast.spef and typical.spef
 #   PDK_ROOT       kit root
 #   NUM_CORES      threads (default 4)
 

@@ -10,6 +10,8 @@ import subprocess
 import sys
 
 CORNERS = ["ss", "tt", "ff"]
+# Extraction of each corner in --spef-dir (flow/eco_extract.tcl)
+SPEF_OF_CORNER = {"ss": "slow.spef", "tt": "typical.spef", "ff": "fast.spef"}
 OCV_LATE = 1.05
 OCV_EARLY = 0.95
 
@@ -29,11 +31,18 @@ LINE = re.compile(
     r"skew_from (?P<skew_from>\S+) skew_to (?P<skew_to>\S+)$")
 
 
+def spef_of(args, corner):
+    """The corner's parasitics: its file in --spef-dir, else --spef, else none."""
+    if args.spef_dir:
+        return os.path.join(args.spef_dir, SPEF_OF_CORNER[corner])
+    return args.spef or ""
+
+
 def measure(args, corner, mode, report):
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     env = dict(os.environ,
                CLOCK_ODB=args.odb,
-               CLOCK_SPEF=args.spef or "",
+               CLOCK_SPEF=spef_of(args, corner),
                CLOCK_CORNER=corner,
                CLOCK_MODE=mode,
                CLOCK_SDC=os.path.join(root, "constraints", mode + ".sdc"),
@@ -73,7 +82,9 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", help="database with a clock tree")
-    parser.add_argument("--spef", help="parasitics, else placement estimates")
+    parser.add_argument("--spef", help="parasitics for every corner, else placement estimates")
+    parser.add_argument("--spef-dir",
+                        help="folder with slow.spef, typical.spef and fast.spef for ss, tt and ff")
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--out", required=True, help="folder of the reports")
     parser.add_argument("--check-only", action="store_true",

@@ -26,7 +26,7 @@ $(ECO_SOURCE)/6_final.odb:
 # The kit's slow and fast extraction, in a session of its own, since the
 # repair round routes after it.
 ECO_SPEF_DIR := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco/$(ECO_FROM)_rc
-ECO_SPEFS    := $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef
+ECO_SPEFS    := $(ECO_SPEF_DIR)/slow.spef $(ECO_SPEF_DIR)/fast.spef $(ECO_SPEF_DIR)/typical.spef
 
 $(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb flow/eco_extract.tcl flow/corner_rc.tcl
 	@mkdir -p $(ECO_SPEF_DIR)
@@ -34,7 +34,7 @@ $(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb flow/eco_extract.tcl flow/c
 	  openroad -no_init -exit flow/eco_extract.tcl > $(ECO_SPEF_DIR)/extract.log 2>&1 \
 	  || { tail -20 $(ECO_SPEF_DIR)/extract.log; exit 1; }
 
-$(ECO_SPEF_DIR)/fast.spef: $(ECO_SPEF_DIR)/slow.spef
+$(ECO_SPEF_DIR)/fast.spef $(ECO_SPEF_DIR)/typical.spef: $(ECO_SPEF_DIR)/slow.spef
 
 # ----------------------------------------------------------------------------
 # Repair round
@@ -56,3 +56,15 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sd
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+# Corner parasitics of the final database
+# ----------------------------------------------------------------------------
+# For the project's clock and hold figures, each corner with the kit's rules.
+$(FINAL_RC)/slow.spef: $(ECO_RESULTS)/6_final.odb flow/eco_extract.tcl flow/corner_rc.tcl
+	@mkdir -p $(FINAL_RC)
+	ECO_ODB=$< ECO_SPEF_DIR=$(FINAL_RC) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/eco_extract.tcl > $(FINAL_RC)/extract.log 2>&1 \
+	  || { tail -20 $(FINAL_RC)/extract.log; exit 1; }
+
+$(FINAL_RC)/fast.spef $(FINAL_RC)/typical.spef: $(FINAL_RC)/slow.spef

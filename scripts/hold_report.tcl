@@ -25,7 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 read_sdc $::env(HOLD_SDC)
 
-if {$::env(HOLD_SPEF) ne "" && [file exists $::env(HOLD_SPEF)]} {
+if {$::env(HOLD_SPEF) ne "" && ![file exists $::env(HOLD_SPEF)]} {
+  error "HOLD_SPEF $::env(HOLD_SPEF) does not exist"
+}
+if {$::env(HOLD_SPEF) ne ""} {
   read_spef $::env(HOLD_SPEF)
   set parasitics "extracted, [file tail $::env(HOLD_SPEF)]"
 } else {

@@ -13,7 +13,9 @@ latest_odb = $(or $(lastword $(wildcard $(addprefix $(RESULTS)/,$(addsuffix .odb
 
 SCAN_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,3_place 4_cts 5_route 6_final))
 HOLD_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,4_cts 5_route 6_final))
-HOLD_SPEF ?= $(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(dir $(HOLD_ODB))6_final.spef))
+# The final database's typical extraction with the kit's rules, else the
+# flow's own extraction of a base run's final database.
+HOLD_SPEF ?= $(if $(filter $(FINAL)/6_final.odb,$(HOLD_ODB)),$(FINAL_RC)/typical.spef,$(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(dir $(HOLD_ODB))6_final.spef)))
 
 .PHONY: scan-shift reset-xcheck hold-share tt-hold project-checks
 
@@ -46,7 +48,7 @@ hold-share:
 # ----------------------------------------------------------------------------
 # Hold at tt in both modes
 # ----------------------------------------------------------------------------
-tt-hold: views
+tt-hold: views $(filter $(FINAL_RC)/%,$(HOLD_SPEF))
 	@mkdir -p $(CHECKS)
 	status=0; \
 	for mode in func shift; do \
