@@ -187,6 +187,26 @@ foreach inst [$block getInsts] {
 utl::info FLW 988 "$input_buffers SRAM input pins get a buffer at the pin,\
   $diodes_removed antenna diodes removed from their nets"
 
+# The router's antenna repair names a new diode ANTENNA_<count + 1> and
+# stops with a crash in RepairAntennas::setDiodeLoc when that name is
+# taken, so the remaining diodes are numbered 1 to count again, in their
+# old order. A diode's k-th place in that order is never above its old
+# number, so each new name is free when it is given.
+set numbered {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend numbered [list $number $inst]
+  }
+}
+set place 0
+foreach entry [lsort -integer -index 0 $numbered] {
+  incr place
+  lassign $entry number inst
+  if {$number != $place && ![$inst rename ANTENNA_$place]} {
+    utl::error FLW 987 "cannot rename ANTENNA_$number to ANTENNA_$place"
+  }
+}
+
 # Repair aims 20% inside the slew and load limits, since the
 # nets that repair changes are estimated from placement until they are
 # routed and extracted.
