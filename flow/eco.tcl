@@ -86,10 +86,20 @@ set before [timing_figures]
 # ----------------------------------------------------------------------------
 # Netlist and placement before repair
 # ----------------------------------------------------------------------------
+# An instance that the repair renames keeps its name from before the repair
+# here, so that its nets and placement compare with the snapshot.
+array set former_name {}
+proc former {name} {
+  if {[info exists ::former_name($name)]} {
+    return $::former_name($name)
+  }
+  return $name
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend pins [former [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -202,8 +212,11 @@ set place 0
 foreach entry [lsort -integer -index 0 $numbered] {
   incr place
   lassign $entry number inst
-  if {$number != $place && ![$inst rename ANTENNA_$place]} {
-    utl::error FLW 987 "cannot rename ANTENNA_$number to ANTENNA_$place"
+  if {$number != $place} {
+    if {![$inst rename ANTENNA_$place]} {
+      utl::error FLW 987 "cannot rename ANTENNA_$number to ANTENNA_$place"
+    }
+    set former_name(ANTENNA_$place) ANTENNA_$number
   }
 }
 
@@ -264,7 +277,7 @@ source $::env(HOOKS_DIR)/padding.tcl
 
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
+  set name [former [$inst getName]]
   if {[$inst getPlacementStatus] eq "PLACED" && [info exists old_master($name)]
       && $old_master($name) eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -288,8 +301,10 @@ set added   {}
 set resized {}
 set moved   {}
 array set touched {}
+array set present {}
 foreach inst [$block getInsts] {
-  set name   [$inst getName]
+  set name   [former [$inst getName]]
+  set present($name) 1
   set master [[$inst getMaster] getName]
   if {![info exists old_master($name)]} {
     lappend added "$name $master"
@@ -307,7 +322,7 @@ foreach inst [$block getInsts] {
 }
 set removed {}
 foreach name [array names old_master] {
-  if {[$block findInst $name] eq "NULL"} {
+  if {![info exists present($name)]} {
     lappend removed "$name $old_master($name)"
   }
 }
@@ -321,7 +336,7 @@ foreach net [$block getNets] {
   set name [$net getName]
   set changed [expr {![info exists old_pins($name)] || $old_pins($name) ne [net_pins $net]}]
   foreach iterm [$net getITerms] {
-    if {[info exists touched([[$iterm getInst] getName])]} {
+    if {[info exists touched([former [[$iterm getInst] getName]])]} {
       set changed 1
     }
   }
