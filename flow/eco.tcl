@@ -7,6 +7,13 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set threads [expr {[env_var_exists_and_non_empty NUM_CORES] ? $::env(NUM_CORES) : 4}]
 set_thread_count $threads
 
+# A round reads ECO_ODB with its corner parasitics in ECO_SPEF_DIR and
+# writes ECO_OUT (default 5_route.odb in the results), with its report,
+# logs and parasitics named after ECO_STEM (default 5_4_eco).
+set stem [expr {[env_var_exists_and_non_empty ECO_STEM] ? $::env(ECO_STEM) : "5_4_eco"}]
+set eco_out [expr {[env_var_exists_and_non_empty ECO_OUT] ? $::env(ECO_OUT)
+                   : "$::env(RESULTS_DIR)/5_route.odb"}]
+
 # ----------------------------------------------------------------------------
 # Design, corners and constraints
 # ----------------------------------------------------------------------------
@@ -163,6 +170,19 @@ proc beside_pin {inst iterm} {
   list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
+# Removes the antenna diodes of a net and returns their number.
+proc remove_diodes {net} {
+  set removed 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  return $removed
+}
+
 set dbu [$block getDbUnitsPerMicron]
 set input_buffers 0
 set diodes_removed 0
@@ -173,20 +193,14 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
     lassign [pin_point $iterm] pin_x pin_y
     set driver_distance -1
-    set diodes {}
     foreach other [$net getITerms] {
-      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-        lappend diodes [$other getInst]
-      } elseif {[$other isOutputSignal]} {
+      if {[$other isOutputSignal]} {
         lassign [pin_point $other] x y
         set driver_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       }
     }
     if {$driver_distance <= 200.0 * $dbu} continue
-    foreach diode $diodes {
-      odb::dbInst_destroy $diode
-      incr diodes_removed
-    }
+    incr diodes_removed [remove_diodes $net]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
     set name [regsub -all {[/\[\]]} "eco_in_$pin" _]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta::find_pin $pin] \
@@ -197,35 +211,80 @@ foreach inst [$block getInsts] {
 utl::info FLW 988 "$input_buffers SRAM input pins get a buffer at the pin,\
   $diodes_removed antenna diodes removed from their nets"
 
-# The router's antenna repair names a new diode ANTENNA_<count + 1> and
-# stops with a crash in RepairAntennas::setDiodeLoc when that name is
-# taken, so the remaining diodes are numbered 1 to count again, in their
-# old order. A diode's k-th place in that order is never above its old
-# number, so each new name is free when it is given.
-set numbered {}
-foreach inst [$block getInsts] {
-  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
-    lappend numbered [list $number $inst]
-  }
-}
-set place 0
-foreach entry [lsort -integer -index 0 $numbered] {
-  incr place
-  lassign $entry number inst
-  if {$number != $place} {
-    if {![$inst rename ANTENNA_$place]} {
-      utl::error FLW 987 "cannot rename ANTENNA_$number to ANTENNA_$place"
-    }
-    set former_name(ANTENNA_$place) ANTENNA_$number
-  }
-}
-
 # Repair aims 20% inside the slew and load limits, since the
 # nets that repair changes are estimated from placement until they are
 # routed and extracted.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN)  20
 repair_design_helper
+
+# Repair buffers a net along a straight line between its pins, and a net
+# that is routed around a macro can stay over the slew limit at its far
+# loads, as the extraction shows. Such a net, whose driver stands more than
+# 200 um from the loads over the design limit, gets a buf_8 halfway between
+# them, which takes those loads; its antenna diodes are removed as above.
+proc slew_violators {} {
+  set report ""
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line \
+           -> pin limit slew slack]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
+}
+
+array set far_loads {}
+foreach entry [slew_violators] {
+  lassign $entry pin limit slew
+  # The SRAM address and mask pins' limit of the flow's views is not the
+  # design limit (see the constraints), and diodes go with their net.
+  if {$limit < 0.7} continue
+  set split [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL" || [[$inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+  set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+  lappend far_loads([[$iterm getNet] getName]) $iterm
+}
+
+set nets_split 0
+foreach name [lsort [array names far_loads]] {
+  set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK"} continue
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} continue
+  set sum_x 0
+  set sum_y 0
+  set loads {}
+  foreach iterm $far_loads($name) {
+    lassign [pin_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set count [llength $far_loads($name)]
+  lassign [pin_point $driver] driver_x driver_y
+  set load_x [expr {$sum_x / $count}]
+  set load_y [expr {$sum_y / $count}]
+  if {abs($load_x - $driver_x) + abs($load_y - $driver_y) <= 200.0 * $dbu} continue
+  incr diodes_removed [remove_diodes $net]
+  set buffer [regsub -all {[/\[\]]} "eco_split_$name" _]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]] \
+                    [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]] \
+    -buffer_name $buffer -net_name ${buffer}_net
+  incr nets_split
+}
+utl::info FLW 986 "$nets_split long nets over the slew limit get a buffer halfway,\
+  $diodes_removed antenna diodes removed in all"
 
 # An SRAM read-data pin whose nearest load stands more than 45 um away gets
 # a buf_4 just outside the keep-out that takes all its loads, since repair
@@ -255,6 +314,30 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 989 "$pin_buffers SRAM read-data pins get a buffer at the pin"
 global_connect
+
+# The router's antenna repair names a new diode ANTENNA_<count + 1> and
+# stops with a crash in RepairAntennas::setDiodeLoc when that name is
+# taken, so the remaining diodes are numbered 1 to count again, in their
+# old order. A diode's k-th place in that order is never above its old
+# number, so each new name is free when it is given.
+set numbered {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> number]} {
+    lappend numbered [list $number $inst]
+  }
+}
+set place 0
+foreach entry [lsort -integer -index 0 $numbered] {
+  incr place
+  lassign $entry number inst
+  if {$number != $place} {
+    if {![$inst rename ANTENNA_$place]} {
+      utl::error FLW 987 "cannot rename ANTENNA_$number to ANTENNA_$place"
+    }
+    set former_name(ANTENNA_$place) ANTENNA_$number
+  }
+}
+
 
 # With the kit's corner extraction the flow's setup slack came within a few
 # tens of picoseconds of sign-off's; repair aims 50 ps beyond zero to cover
@@ -357,13 +440,13 @@ utl::info FLW 980 "ECO changes: [llength $added] cells added, [llength $removed]
 # Global routing skips every net that still has its wire, so that only the
 # changed nets get new guides, around the existing wires.
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 set route_args [list \
-  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -414,7 +497,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   route_detail
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 set violations [drt::detailed_route_num_drvs]
 if {$violations > 0} {
@@ -436,13 +519,13 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # The database is written ahead of extraction and takes its final name only
 # once the round is complete.
-log_cmd write_db $::env(RESULTS_DIR)/5_4_eco.odb
+log_cmd write_db $::env(RESULTS_DIR)/$stem.partial.odb
 log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 
 # ----------------------------------------------------------------------------
 # Timing on the new extraction
 # ----------------------------------------------------------------------------
-set after_spefs $::env(OBJECTS_DIR)/5_4_eco_rc
+set after_spefs $::env(OBJECTS_DIR)/${stem}_rc
 extract_corner_spefs $after_spefs
 read_parasitics $after_spefs
 
@@ -450,7 +533,7 @@ report_worst_slack -max
 report_worst_slack -min
 set after [timing_figures]
 
-set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
+set report [open $::env(REPORTS_DIR)/$stem.rpt w]
 foreach channel [list stdout $report] {
   puts $channel [format "%-18s %8d" "cells added"    [llength $added]]
   puts $channel [format "%-18s %8d" "cells removed"  [llength $removed]]
@@ -489,4 +572,4 @@ foreach {title items} [list added $added removed $removed resized $resized moved
 }
 close $report
 
-file rename -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_route.odb
+file rename -force $::env(RESULTS_DIR)/$stem.partial.odb $eco_out

@@ -37,14 +37,27 @@ $(ECO_SPEF_DIR)/slow.spef: $(ECO_SOURCE)/6_final.odb flow/eco_extract.tcl flow/c
 $(ECO_SPEF_DIR)/fast.spef $(ECO_SPEF_DIR)/typical.spef: $(ECO_SPEF_DIR)/slow.spef
 
 # ----------------------------------------------------------------------------
-# Repair round
+# Repair rounds
 # ----------------------------------------------------------------------------
-# The repaired database stands in for the routed one of variant eco, so
-# that the flow's own fill, report and GDS steps finish it unchanged.
-$(ECO_RESULTS)/5_route.odb: $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl \
-                            flow/corner_rc.tcl flow/flow.sdc | views
+# Round 1 repairs the routed database on its corner extraction. Rerouting,
+# antenna diodes and the estimates of the nets it changes leave some slew
+# and setup misses that only the extraction of its result shows, so round 2
+# runs the same repair again on round 1's database and extraction. The
+# repaired database stands in for the routed one of variant eco, so that the
+# flow's own fill, report and GDS steps finish it unchanged.
+ECO_OBJECTS := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco
+ECO_ROUND1  := $(ECO_RESULTS)/5_4_eco_1.odb
+
+$(ECO_ROUND1): $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl flow/corner_rc.tcl \
+               flow/flow.sdc | views
 	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	  ECO_STEM=5_4_eco_1 ECO_OUT=$@ \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_ROUND1)
+	ECO_ODB=$(ECO_ROUND1) ECO_SPEF_DIR=$(ECO_OBJECTS)/5_4_eco_1_rc \
+	  ECO_STEM=5_4_eco_2 ECO_OUT=$@ \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
 
 $(ECO_RESULTS)/5_route.sdc: $(ECO_RESULTS)/5_route.odb
 
