@@ -339,10 +339,12 @@ foreach entry [lsort -integer -index 0 $numbered] {
 }
 
 
-# With the kit's corner extraction the flow's setup slack came within a few
-# tens of picoseconds of sign-off's; repair aims 50 ps beyond zero to cover
-# what the rerouted nets change.
-set ::env(SETUP_SLACK_MARGIN) 0.05
+# With the kit's corner extraction the flow's setup slack equals sign-off's
+# (+0.002 ns on both after the second round on the previous routed base).
+# The nets that repair changes are estimated until they are routed, and the
+# worst path lost 50 ps between the estimate and the extraction, so repair
+# aims 0.15 ns beyond zero.
+set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
 repair_timing_helper -hold
 rename design_is_routed {}
