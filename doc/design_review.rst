@@ -268,8 +268,8 @@ four.
      - The hand-off Liberty views are written in functional mode only, so no
        view gives the ``shift_clk`` latency.
      - moderate
-     - Open. The integration notes give each clock's latency at each corner
-       from the routed run instead.
+     - Fixed: ``make handoff`` writes a ``shift`` view for each corner
+       beside the functional one (*Otisco-CAG integration notes*, section 8).
    * - K8
      - The integration notes placed every clock pin at the middle of its edge.
      - moderate

@@ -32,15 +32,16 @@ shift_clk   20 MHz     south   chip test and debug controller               shif
 
 The clock and reset pins stand as listed below, in um from the die's lower
 left corner (die 2170.74 x 2205.92 um). Each latency is the mean arrival of
-the clock at the block's registers on the routed and extracted block, in ns.
+the clock at the block's registers on the signed-off layout (run r5 of the
+run table, sign-off's figures), in ns.
 
 =========== ======= ================ ============== ======= ======= =======
 Pin         Edge    Place (x, y)     Reset pin      ss      tt      ff
 =========== ======= ================ ============== ======= ======= =======
-pix_clk     west    0.0, 1103.3      pix_rst_n      3.07    1.73    1.14
-ras_clk     north   1347.6, 2205.9   ras_rst_n      2.43    1.35    0.88
+pix_clk     west    0.0, 1103.3      pix_rst_n      3.06    1.73    1.14
+ras_clk     north   1347.6, 2205.9   ras_rst_n      2.45    1.35    0.88
 pclk        north   585.4, 2205.9    presetn        2.02    1.12    0.75
-shift_clk   south   1085.4, 0.0      none           3.38    1.89    1.24
+shift_clk   south   1085.4, 0.0      none           3.39    1.89    1.24
 =========== ======= ================ ============== ======= ======= =======
 
 ``pix_clk`` and ``shift_clk`` enter at the middle of their edges, ``ras_clk``
@@ -200,10 +201,10 @@ Total                                              3 %     54 mV
 ================
 
 ``make handoff`` builds the views below from the routed database after the
-post-route repair, each timing view in a session of its own corner. Until the
-block is signed off they carry the open items of its pending list. Timing
-views that involve the SRAMs at ss and ff rest on the SRAMs' typical-only
-Liberty view and are estimates.
+post-route repair, each timing view in a session of its own corner and mode.
+The views of run r5 come from the layout that gave SIGNOFF PASS. Timing views
+that involve the SRAMs at ss and ff rest on the SRAMs' typical-only Liberty
+view and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +216,19 @@ Liberty view and are estimates.
      - the block's layout with the SRAM macros
    * - LEF
      - the abstract, with signal pins on met2 and met3 and supply pins on met5
-   * - Liberty, one per corner
+   * - Liberty, one per corner and mode
      - the block's timing at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
-       (1.95 V, -40 C), with its clock latencies
+       (1.95 V, -40 C), with its clock latencies: ``otisco_cag_CORNER.lib``
+       in ``func`` and ``otisco_cag_shift_CORNER.lib`` in ``shift``, whose
+       ``shift_clk`` arcs time the scan ports. The models are written
+       without the constraints' driving cell on the inputs, so that no arc
+       holds the delay of a driver that the chip supplies itself.
    * - Netlist
      - the scan-inserted netlist, with the chain definition file
    * - SPEF, one per corner
-     - the extracted parasitics
+     - the extracted parasitics, with the kit's calibre rules of the corner
+       (maximum RC at ss, nominal at tt, minimum at ff) and its nominal cut
+       resistances
    * - SDC, one per mode
      - the constraints of ``func`` and ``shift``
 

@@ -21,6 +21,8 @@ r3       b8c79d6  global route n/a       n/a       n/a        n/a        n/a   n
 r4       5df7bcb  GDS, signoff +0.039    0         +0.011     0          0     392,410    signoff_r4.rst
 eco1     r4       GDS, signoff -0.007    -0.007    n/a        0          0     n/a        signoff_r4.rst
 eco      0098ead  GDS, signoff -0.055    -0.129    +0.056     0          0     395,140    signoff_r4.rst
+e2       bdb0989  GDS, signoff +0.002    0         +0.055     0          0     396,507    signoff_r5.rst
+r5       4b19041  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r5.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -29,6 +31,9 @@ the clock tree only, with placement estimates. run1 and run2 synthesized ``LABEL
 
 r3 stopped twice in global routing's repair on the SRAM pin buffers. r4 is the
 base flow on a clean checkout; eco1 is a first post-route repair round on r4
-without the margins, and eco the committed repair stage on r4. Hold for the
+without the margins, and eco the committed repair stage on r4. e2 is the
+two-round repair on r4's routed base, and r5 the run of
+``make signoff`` on a clean checkout, whose base stages equal r4's and whose
+repair stage ran at commit 4b19041; r5 gave SIGNOFF PASS. Hold for the
 routed runs is the worst over both modes and all three corners, from
 sign-off.

@@ -12,47 +12,44 @@ two modes (`func`, `shift`).
 
 ![Routed layout](runs/otisco_cag_routed.png)
 
-The picture is the routed design of `runs/signoff_r4.rst`: the mask SRAMs in
-the north-east, the 1 KB SRAMs in the south-east, the labeler and union table
-(green) west of them, the rasterizer and register file in the north-west and
-clock cells in red.
+The picture is the signed-off layout of run r5 (`runs/signoff_r5.rst`): the
+mask SRAMs in the north-east, the 1 KB SRAMs in the south-east, the labeler
+and union table (green) west of them, the rasterizer and register file in the
+north-west and clock cells in red.
 
 ## Status
 
-The design is not signed off. The latest whole sign-off run, recorded in
-`runs/signoff_r4.rst`, judged the layout that `make eco` builds from commit
-0098ead: the flow from synthesis to GDS on a clean checkout (RTL of commit
-a587846, the project's own clock trees) and the post-route repair on its
-routed database. It gave SIGNOFF FAIL. Two checks fail on the layout,
-electrical (62 slew misses at ss) and slack (setup at ss by 55 ps on three
-endpoints), and both now stand in `signoff/pending` with their causes. The
-rtl and clocks checks failed only on rows of the pending list that nothing
-failed under any more, which are removed. The other 27 checks passed, and
-three had nothing to judge. SRAM timing rests on the kit's typical-only Liberty, so
-every figure on a path through an SRAM is an estimate. Insertion and skew are
-read at each corner's own delays, without the 5% OCV derates of setup and hold
+The block is signed off: the whole `signoff run` on the layout of run r5 gave
+SIGNOFF PASS, with 30 checks passed and four with nothing to judge (lock,
+rebuilt, levels, faults; `signoff lock` in the project passed on the same
+commit). Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
+empty `build/`. Its base stages ran at commit 867a073; the make was then
+stopped and started again at commit 4b19041, which built the two-round
+post-route repair, the project's scripts and the GDS, and the emptied pending
+list of commit fee1267 was in place when `signoff run` started. The figures
+below come from that run and from the project's scripts on the same layout.
+The flow files have not changed since commit 4b19041. `runs/signoff_r5.rst`
+records the run, and `runs/index.rst` lists every run.
+
+SRAM timing rests on the kit's typical-only Liberty, so every figure on a path
+through an SRAM is an estimate. Insertion and skew are read with the kit's
+extraction of each corner, without the 5% OCV derates of setup and hold
 analysis.
 
-The run was made in steps on one clean checkout (`make final`, then
-`make eco`, then the project's checks and `signoff run`), which are the steps
-of `make signoff`; `make signoff` itself was not run end to end on this
-commit. The table gives each target against that run and the project's
-scripts on the same database.
-
-| Target | Limit | Measured | State |
+| Target | Limit | Measured (run r5) | State |
 |---|---|---|---|
-| Setup, func, ss with 5% OCV | slack >= 0 | -0.055 ns (3 endpoints); +0.039 ns before the post-route repair | open |
-| Setup, shift, ss | slack >= 0 | +19.45 ns | met |
-| Hold, func, ss / tt / ff | slack >= 0 | +0.322 / +0.170 / +0.097 ns | met |
-| Hold, shift, ss / tt / ff | slack >= 0 | +0.314 / +0.129 / +0.056 ns | met |
-| Hold at tt, project report, func / shift | slack >= 0 | +0.171 / +0.086 ns | met |
-| Slew, load and fanout | kit and design limits | 62 slew misses at ss, 1 at tt, no load or fanout miss | open |
-| Clock-pin slew | <= 150 ps | 124 ps | met |
-| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.11% (430 cells) | met |
-| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.29, ras 2.53, pclk 2.11 ns | met |
-| Insertion, shift_clk through its muxes, ss | <= 4.0 ns | 3.59 ns | met |
-| Skew within each functional domain, ss | <= 0.6 ns | pix 0.58, ras 0.40, pclk 0.30 ns | met |
-| Skew across all flops in shift, ss | <= 0.8 ns | 0.58 ns | met |
+| Setup, func, ss with 5% OCV | slack >= 0 | +0.036 ns (to the chip select of a feature SRAM) | met |
+| Setup, shift, ss | slack >= 0 | +19.48 ns | met |
+| Hold, func, ss / tt / ff | slack >= 0 | +0.325 / +0.172 / +0.098 ns | met |
+| Hold, shift, ss / tt / ff | slack >= 0 | +0.312 / +0.130 / +0.056 ns | met |
+| Hold at tt, project report, func / shift | slack >= 0 | +0.172 / +0.102 ns | met |
+| Slew, load and fanout | kit and design limits | no miss | met |
+| Clock-pin slew | <= 150 ps | 128 ps | met |
+| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.02% (399 cells) | met |
+| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.38, ras 2.55, pclk 2.16 ns | met |
+| Insertion, shift_clk through its muxes, ss | <= 4.0 ns | 3.69 ns | met |
+| Skew within each functional domain, ss | <= 0.6 ns | pix 0.57, ras 0.41, pclk 0.30 ns | met |
+| Skew across all flops in shift, ss | <= 0.8 ns | 0.57 ns | met |
 | Starting utilization | 48% | 47.92% at the floorplan | met |
 | Outline aspect ratio | <= 1.5 | 1.02 (2150.50 x 2184.16 um core) | met |
 | Static IR drop, VPWR and VGND | <= 3% (block's own share 1.5%) | 0.039% (0.70 mV) | met |
@@ -61,7 +58,7 @@ scripts on the same database.
 | Netlist against RTL, equivalence, crossings | pass | pass | met |
 | DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | met |
 | Scan chains flushed | all eight | all eight, also with resets asserted | met |
-| Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% of lines, mutants 26/30 and 17/20) | met |
+| Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% of lines, 99.7% of branches, mutants 26/30 and 17/20) | met |
 
 The mutant draws catch 26 of 30 and 17 of 20. The survivors were examined
 against the specification and no test was found that the specification can
@@ -70,12 +67,19 @@ which root wins a merge, which the specification leaves free, 31 and 93 need
 counts 32,768 rows apart, which no bench run reaches, and 6 moves a snapshot
 handshake one cycle earlier after a pixel reset with the same counts.
 
-Closed in this round: the netlist-to-RTL comparison, shift-mode hold, clock
-insertion and skew, clock-pin slew, SRAM read-data load, the scan-input port
-buffer and the project's tt hold report. Open: the slew misses and the setup
-miss above. The repair's own timer reads the setup path about 0.27 ns better
-than sign-off, and antenna repair after its last repair_design adds the diodes
-behind most of the slew misses.
+Closed in this round: the slew misses and the setup miss at ss of the
+previous layout. The post-route repair now reads the kit's corner extraction,
+buffers SRAM input pins on long nets in place of strings of antenna diodes,
+splits long nets that stay over the slew limit, and runs twice
+(`runs/signoff_r5.rst`, section 2). The hand-off views gained a shift-mode
+Liberty view for each corner, and the timing models no longer count the
+constraints' driving cell.
+
+Weaknesses that fail no check: setup at ss has 36 ps of margin, on a path
+whose SRAM pin buffer adds 0.4 ns (a narrower buffer rule was written but not
+run); `pix_clk` skew at ss is 0.572 ns against 0.6 ns; r5 was stopped once
+between the base stages and the repair stage, so `make signoff` has not run
+in one unbroken run on one commit; and `signoff run --release` was not run.
 
 ## RTL freeze
 
@@ -122,7 +126,8 @@ Python 3, with the sky130A PDK in `/opt/pdk`.
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make final` | the flow to a stage, each stage saved as a database in `build/flow/results` |
-| `make eco` | the post-route repair of the routed block, as flow variant `eco`, which sign-off judges |
+| `make eco` | the post-route repair of the routed block in two rounds, as flow variant `eco`, which sign-off judges |
+| `make handoff` | the hand-off views of the eco layout: GDS, LEF, netlist, SPEF and Liberty in both modes for each corner, SDC for both modes |
 | `make signoff` | the flow to GDS, the post-route repair, the project's own checks and the whole `signoff` run |
 | `make project-checks` | scan shift simulation, four-state reset check, hold-buffer share and tt hold report |
 | `make check-floorplan`, `make clock-insertion` | the floorplan and scan targets, and insertion delay and skew at ss, tt and ff |
