@@ -92,6 +92,13 @@ clock-insertion: eco $(FINAL_RC)/slow.spef
 	python3 scripts/clock_insertion.py --odb $(FINAL)/6_final.odb --spef-dir $(FINAL_RC) \
 	  --views $(VIEWS) --out $(REPORTS)/clock
 
+# A checkout laid anew over a kept build/ dates every file at the checkout.
+# This gives each committed, unchanged file the time of its last commit, so
+# that only stages whose inputs changed in content run again.
+.PHONY: restore-mtimes
+restore-mtimes:
+	python3 scripts/restore_mtimes.py
+
 layout-png:
 	LAYOUT_ODB=$(RESULTS)/$(STAGE).odb LAYOUT_DUMP=$(REPORTS)/layout_boxes.txt \
 	  TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \

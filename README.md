@@ -132,5 +132,7 @@ Python 3, with the sky130A PDK in `/opt/pdk`.
 | `make project-checks` | scan shift simulation, four-state reset check, hold-buffer share and tt hold report |
 | `make check-floorplan`, `make clock-insertion` | the floorplan and scan targets, and insertion delay and skew at ss, tt and ff |
 
-`build/` may be a link to a folder elsewhere. `.ci/run` installs what it needs
+`build/` may be a link to a folder elsewhere. After a checkout laid anew over
+a kept `build/`, `make restore-mtimes` gives each committed file the time of
+its last commit, so that only stages whose inputs changed run again. `.ci/run` installs what it needs
 and calls `make ci`.
