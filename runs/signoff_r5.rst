@@ -117,9 +117,12 @@ DRC and router violations       0 and 0                    0 and 0
 =============================== ========================== ==========================
 
 In r5 the checks lock, rebuilt, levels and faults had nothing to judge: the
-clone has no locked limits beside it (``signoff lock`` in the project passed
-on the same commit), no view is listed as rebuilt, the block has no hardened
-level and no fault is listed. The worst setup path at ss runs from
+clone has no locked limits beside it, no view is listed as rebuilt, the block
+has no hardened level and no fault is listed. A second whole run on the same
+layout from the project's own checkout at commit a40b298, with ``--record``
+and twelve threads, compared the locked limits (lock passed), wrote
+``runs/signoff.csv`` from its figures and gave SIGNOFF PASS with 30 checks
+passed; its figures equal r5's. The worst setup path at ss runs from
 ``pending`` in the union table to the chip select ``csb1`` of ``u_feature_b``.
 e2 gave +0.002 ns of setup at ss, +0.055 ns of hold (shift, ff) and no slew
 miss, and its other checks passed as in r5.
@@ -166,4 +169,4 @@ The block signed off in r5. Items that stand without failing a check:
 - r5 was stopped once after the base stages and started again with the
   current Makefile (section 1), so ``make signoff`` has run every stage from
   a clean checkout, but not in one unbroken run on one commit.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` is in section 6 where it ran.

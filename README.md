@@ -21,8 +21,9 @@ north-west and clock cells in red.
 
 The block is signed off: the whole `signoff run` on the layout of run r5 gave
 SIGNOFF PASS, with 30 checks passed and four with nothing to judge (lock,
-rebuilt, levels, faults; `signoff lock` in the project passed on the same
-commit). Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
+rebuilt, levels, faults). A second whole run on the same layout from the
+project's checkout at commit a40b298 compared the locked limits (lock passed),
+renewed `runs/signoff.csv` and gave SIGNOFF PASS as well. Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
 empty `build/`. Its base stages ran at commit 867a073; the make was then
 stopped and started again at commit 4b19041, which built the two-round
 post-route repair, the project's scripts and the GDS, and the emptied pending
@@ -110,7 +111,7 @@ or rewritten as constant, so those registers were written out of the RTL
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and the project's Tcl hooks: floorplan, pins, macros, grid, scan, clock legs and roots, repair |
 | `scripts/` | run-time SRAM views, floorplan check, clock insertion and skew, scan shift, reset check, hold share, pictures |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits (the pending list is empty and removed) |
 
 ## Tools
 
