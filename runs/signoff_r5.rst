@@ -169,4 +169,13 @@ The block signed off in r5. Items that stand without failing a check:
 - r5 was stopped once after the base stages and started again with the
   current Makefile (section 1), so ``make signoff`` has run every stage from
   a clean checkout, but not in one unbroken run on one commit.
-- ``signoff run --release`` is in section 6 where it ran.
+- ``make handoff`` views were built from r5's layout but are not judged by a
+  ``[[rebuilt]]`` entry.
+
+6 Release bars
+==============
+
+``signoff run --release`` then ran on the same layout from the project's
+checkout at commit 98e38d9 (fourteen threads, 39 minutes) and gave SIGNOFF
+PASS: 31 checks passed, the record among them against the renewed
+``runs/signoff.csv``, and rebuilt, levels and faults had nothing to judge.

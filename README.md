@@ -23,7 +23,9 @@ The block is signed off: the whole `signoff run` on the layout of run r5 gave
 SIGNOFF PASS, with 30 checks passed and four with nothing to judge (lock,
 rebuilt, levels, faults). A second whole run on the same layout from the
 project's checkout at commit a40b298 compared the locked limits (lock passed),
-renewed `runs/signoff.csv` and gave SIGNOFF PASS as well. Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
+renewed `runs/signoff.csv` and gave SIGNOFF PASS as well, and
+`signoff run --release` at commit 98e38d9 gave SIGNOFF PASS with 31 checks
+passed. Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
 empty `build/`. Its base stages ran at commit 867a073; the make was then
 stopped and started again at commit 4b19041, which built the two-round
 post-route repair, the project's scripts and the GDS, and the emptied pending
@@ -80,7 +82,8 @@ Weaknesses that fail no check: setup at ss has 36 ps of margin, on a path
 whose SRAM pin buffer adds 0.4 ns (a narrower buffer rule was written but not
 run); `pix_clk` skew at ss is 0.572 ns against 0.6 ns; r5 was stopped once
 between the base stages and the repair stage, so `make signoff` has not run
-in one unbroken run on one commit; and `signoff run --release` was not run.
+in one unbroken run on one commit; and the hand-off views are built but not
+compared by sign-off (no `[[rebuilt]]` entry).
 
 ## RTL freeze
 
