@@ -132,7 +132,7 @@ SIGNOFF := signoff run signoff/otisco_cag.toml -j $(NUM_CORES)
 
 .PHONY: signoff signoff-run
 
-signoff: eco check-floorplan clock-insertion
+signoff: eco handoff check-floorplan clock-insertion
 	$(MAKE) --no-print-directory -k project-checks signoff-run
 
 signoff-run:

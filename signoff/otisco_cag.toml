@@ -140,6 +140,19 @@ mode     = "func"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+# The timing models and the abstract in views/ equal the ones that
+# 'make handoff' builds from this layout.
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/otisco_cag.lef"
+built     = "build/handoff/otisco_cag.lef"
+
+# ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
 # The chip grid and the block grid share the 3% static drop, so the block

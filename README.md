@@ -82,8 +82,12 @@ Weaknesses that fail no check: setup at ss has 36 ps of margin, on a path
 whose SRAM pin buffer adds 0.4 ns (a narrower buffer rule was written but not
 run); `pix_clk` skew at ss is 0.572 ns against 0.6 ns; r5 was stopped once
 between the base stages and the repair stage, so `make signoff` has not run
-in one unbroken run on one commit; and the hand-off views are built but not
-compared by sign-off (no `[[rebuilt]]` entry).
+in one unbroken run on one commit (a run from a clean checkout is under way
+for that).
+
+The Liberty views and the LEF abstract are now committed in `views/`, and
+sign-off compares them with the ones `make handoff` builds (check
+`rebuilt`); `make signoff` builds the hand-off views before the sign-off run.
 
 ## RTL freeze
 
