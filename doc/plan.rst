@@ -458,7 +458,8 @@ The latencies that verification and integration use are listed below.
    * - Last beat of a closing row on the labeler stream to the first record
        of that row end on ``m_rec_tvalid``
      - ``pix_clk``
-     - 15, then one record every two cycles
+     - 15, then at most one record every two cycles. A closing read waits
+       while labeling reads the feature SRAMs or writes the closing label.
    * - Rectangle beat taken to its first word read
      - ``ras_clk``
      - 3 at the least, longer while the rectangle waits to start

@@ -63,12 +63,31 @@ analysis.
 | Scan chains flushed | all eight | all eight, also with resets asserted | met |
 | Bench, coverage, mutants, gate-level | pass | pass (coverage 99.8% of lines, 99.7% of branches, mutants 26/30 and 17/20) | met |
 
-The mutant draws catch 26 of 30 and 17 of 20. The survivors were examined
-against the specification and no test was found that the specification can
-judge: 23 and 90 add SRAM reads whose data is never used, 32 and 99 change
-which root wins a merge, which the specification leaves free, 31 and 93 need
-counts 32,768 rows apart, which no bench run reaches, and 6 moves a snapshot
-handshake one cycle earlier after a pixel reset with the same counts.
+The mutant draws catch 26 of 30 and 17 of 20. Each survivor was also made by
+hand in a scratch copy of the RTL (not kept in the repository) and run through
+11 of the 12 bench runs (`tall_swath` left out for its length), with every
+port compared cycle by cycle against the true RTL. No port differed, and no
+test was found that the specification can judge:
+
+- 23 and 90 add SRAM reads whose data is never used. The kit's SRAM model
+  prints a read-and-write collision warning for both, which the bench can't
+  see, and the RTL assertion that catches 23 is left out of mutant runs.
+- 32 and 99 let the larger root win a merge. Records, their cycles and the
+  counters stay the same, and only the order of records within one row end
+  changes, which "Otisco-CAG ports and registers", section 8, leaves free.
+- 93 can't change an output: rows are cleared only once complete, and the
+  complete count stays within 32 of the cleared count, so the changed bit is
+  always 0 (sign-off's equivalence proof ran out of time on it).
+- 31 differs only when the gate's row count reaches 32,768 before a start,
+  which takes 65,536 rows of fixed length, about 1,000 s of bench time
+  against the bench's budget of 70 s.
+- 6 moves the first snapshot after a pixel reset one `pix_clk` cycle earlier
+  with the same counts (in a sweep of 30 reset times, `apb_irq` rose one
+  `pclk` cycle early in 9). The specification sets no exact snapshot cycle.
+
+The bench already has 12 runs, the most that sign-off takes, and took 76.5 s
+against its 70 s budget on a loaded machine, so a new test has to join an
+existing run.
 
 Closed in this round: the slew misses and the setup miss at ss of the
 previous layout. The post-route repair now reads the kit's corner extraction,
