@@ -23,6 +23,7 @@ eco1     r4       GDS, signoff -0.007    -0.007    n/a        0          0     n
 eco      0098ead  GDS, signoff -0.055    -0.129    +0.056     0          0     395,140    signoff_r4.rst
 e2       bdb0989  GDS, signoff +0.002    0         +0.055     0          0     396,507    signoff_r5.rst
 r5       4b19041  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r5.rst
+e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -37,3 +38,7 @@ two-round repair on r4's routed base, and r5 the run of
 repair stage ran at commit 4b19041; r5 gave SIGNOFF PASS. Hold for the
 routed runs is the worst over both modes and all three corners, from
 sign-off.
+
+e3 is a development run of a narrower SRAM input-buffer rule on r5's routed
+base, at three threads and judged on 22 checks. Its patch is not part of the
+flow.

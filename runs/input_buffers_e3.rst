@@ -1,0 +1,75 @@
+=======================================================
+Narrower SRAM input-buffer rule, development run e3
+=======================================================
+
+1 Cause
+=======
+
+The signed-off layout (run r5, ``signoff_r5.rst``) meets setup at ss with
+36 ps to spare. Its worst path ends at ``u_labeler/u_feature_b/u_macro/csb1``
+and passes the ``buf_8`` that the post-route repair puts beside every SRAM
+input pin whose driver stands more than 200 um away. That rule buffers 220
+pins, and the buffer adds about 0.4 ns to this path. Only the nets that carry
+antenna diodes, or whose pin is over its slew limit, need the buffer: those
+are the nets whose strings of diodes broke the slew limit in run r4.
+
+2 Change
+========
+
+``e3_input_buffer_rule.patch`` (against ``flow/eco.tcl`` of commit 4c5e275)
+keeps the distance test and adds the second condition: a far pin gets the
+buffer only when its net has antenna diodes or the pin is over its slew limit
+in the corner extraction. The slew test moves ahead of the pin loop so that
+both steps use it. The patch is not part of the flow: the signed-off layout
+and ``make signoff`` still use the rule of r5.
+
+3 Run
+=====
+
+e3 ran ``make eco NUM_CORES=3`` on a copy of r5's build, whose routed base
+database is byte for byte that of r5 and of r6, with the patch applied to
+commit 4c5e275. ``signoff run --only`` then judged its layout on 22 checks
+(parasitics, slack, electrical, clocks, antenna, routing at three threads;
+then structure, equiv, frozen, placement, macros, grid, power, ir, drc, lvs,
+corners, sdc, constrained, exceptions, goals and record). The function
+checks, gatesim, rtl, crossings and rebuilt were not run on it, and goals
+failed only because its bench figure comes from a function check that was
+left out.
+
+The first round buffered 48 pins in place of 220, and removed all 792 diodes
+as before, since every net with diodes is among the 48:
+
+::
+
+   [INFO FLW-0988] 48 SRAM input pins get a buffer at the pin, 792 antenna diodes removed from their nets
+   [INFO FLW-0980] ECO changes: 170 cells added, 792 removed, 241 resized, 124 moved, 1080 nets to route (19 clock)
+
+The table below compares e3 with r5. Setup is sign-off's worst at ss in
+mode ``func``, hold the worst over both modes and all corners.
+
+============================== ============ ============
+Figure                         r5           e3
+============================== ============ ============
+SRAM input pins buffered       220          48
+Round 2 start WNS (flow), ns   -0.047       +0.070
+Setup at ss, ns                +0.036       +0.172
+Hold, ns                       +0.056       +0.056
+Cell area, um2                 396,330      393,869
+DRC, antenna, routing          0, 0, 0      0, 0, 0
+LVS                            clean        clean
+Slew, capacitance, fanout      0 over       0 over
+IR drop, VPWR                  0.039%       0.039%
+Power, mW                      89.33        89.32
+============================== ============ ============
+
+The worst setup path of e3 runs from ``u_labeler/u_union_table/pending[64]``
+to ``u_labeler/u_feature_a/u_macro/csb1``, without a pin buffer.
+
+4 What remains
+==============
+
+The result rests on three threads, and the flow repeats exactly only at one
+thread count, so e3's layout is not what ``make signoff NUM_CORES=8`` would
+build with the patch. Adopting the rule takes a whole ``make signoff`` on a
+clean checkout with the patch committed, then new copies of the hand-off
+views in ``views/`` and a new ``runs/signoff.csv``.
