@@ -40,5 +40,5 @@ routed runs is the worst over both modes and all three corners, from
 sign-off.
 
 e3 is a development run of a narrower SRAM input-buffer rule on r5's routed
-base, at three threads and judged on 22 checks. Its patch is not part of the
+base, at three threads and judged on 25 checks. Its patch is not part of the
 flow.

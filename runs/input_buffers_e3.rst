@@ -28,13 +28,14 @@ and ``make signoff`` still use the rule of r5.
 
 e3 ran ``make eco NUM_CORES=3`` on a copy of r5's build, whose routed base
 database is byte for byte that of r5 and of r6, with the patch applied to
-commit 4c5e275. ``signoff run --only`` then judged its layout on 22 checks
+commit 4c5e275. ``signoff run --only`` then judged its layout on 25 checks
 (parasitics, slack, electrical, clocks, antenna, routing at three threads;
 then structure, equiv, frozen, placement, macros, grid, power, ir, drc, lvs,
-corners, sdc, constrained, exceptions, goals and record). The function
-checks, gatesim, rtl, crossings and rebuilt were not run on it, and goals
-failed only because its bench figure comes from a function check that was
-left out.
+corners, sdc, constrained, exceptions, goals and record; then rtl,
+crossings and gatesim at four threads). All passed but goals, which failed
+only because its bench figure comes from the bench check, left out here with
+the other function checks. Those do not read the layout. rebuilt was not run,
+since e3 built no hand-off views.
 
 The first round buffered 48 pins in place of 220, and removed all 792 diodes
 as before, since every net with diodes is among the 48:

@@ -99,7 +99,7 @@ constraints' driving cell.
 
 Weaknesses that fail no check: setup at ss has 36 ps of margin, on a path
 whose SRAM pin buffer adds 0.4 ns. A narrower buffer rule gave +0.172 ns in
-development run e3 at three threads, where 21 of the 22 checks run passed
+development run e3 at three threads, where 24 of the 25 checks run passed
 and goals lacked the bench's figure, since the bench was not run
 (`runs/input_buffers_e3.rst`), but it is not part
 of the flow until a whole `make signoff` has run with it; `pix_clk` skew at ss is 0.572 ns against 0.6 ns; r5 was stopped once
