@@ -5,7 +5,9 @@
 FLOW_HOME    ?= /opt/orfs/flow
 PDK_ROOT     ?= /opt/pdk
 FLOW_VARIANT ?= base
-NUM_CORES    ?= 6
+# Routing repeats exactly only at one thread count. The signed-off layout
+# was built with 8, and the views in views/ come from it.
+NUM_CORES    ?= 8
 WORK_HOME    := $(CURDIR)/build/flow
 VIEWS        := $(CURDIR)/build/views
 RESULTS      := $(WORK_HOME)/results/sky130hd/otisco_cag/$(FLOW_VARIANT)
