@@ -23,6 +23,7 @@ eco1     r4       GDS, signoff -0.007    -0.007    n/a        0          0     n
 eco      0098ead  GDS, signoff -0.055    -0.129    +0.056     0          0     395,140    signoff_r4.rst
 e2       bdb0989  GDS, signoff +0.002    0         +0.055     0          0     396,507    signoff_r5.rst
 r5       4b19041  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r5.rst
+r6       4c5e275  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r6.rst
 e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
@@ -35,7 +36,9 @@ base flow on a clean checkout; eco1 is a first post-route repair round on r4
 without the margins, and eco the committed repair stage on r4. e2 is the
 two-round repair on r4's routed base, and r5 the run of
 ``make signoff`` on a clean checkout, whose base stages equal r4's and whose
-repair stage ran at commit 4b19041; r5 gave SIGNOFF PASS. Hold for the
+repair stage ran at commit 4b19041; r5 gave SIGNOFF PASS. r6 is one unbroken
+``make signoff`` on a clean checkout of commit 4c5e275, whose databases equal
+r5's byte for byte; it gave SIGNOFF PASS. Hold for the
 routed runs is the worst over both modes and all three corners, from
 sign-off.
 
