@@ -72,3 +72,15 @@ The items of ``signoff_r5.rst``, section 5, stand, except the two that r6
 closes: ``make signoff`` has now run unbroken on one commit, and the hand-off
 views are judged by ``[[rebuilt]]``. Development run e3
 (``input_buffers_e3.rst``) shows a way to the larger setup margin.
+
+5 Release bars
+==============
+
+``signoff run --release`` then ran on r6's layout from the project's checkout
+at commit 6a4a231 (eight threads, 53 minutes) and gave SIGNOFF PASS: 32
+checks passed, lock (the locked limits) and rebuilt among them, and levels
+and faults had nothing to judge.
+
+::
+
+   SIGNOFF PASS otisco_cag: 32 passed; not applicable: levels, faults

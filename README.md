@@ -12,34 +12,35 @@ two modes (`func`, `shift`).
 
 ![Routed layout](runs/otisco_cag_routed.png)
 
-The picture is the signed-off layout of run r5 (`runs/signoff_r5.rst`): the
-mask SRAMs in the north-east, the 1 KB SRAMs in the south-east, the labeler
-and union table (green) west of them, the rasterizer and register file in the
-north-west and clock cells in red.
+The picture is the signed-off layout of runs r5 and r6 (the same database):
+the mask SRAMs in the north-east, the 1 KB SRAMs in the south-east, the
+labeler and union table (green) west of them, the rasterizer and register
+file in the north-west and clock cells in red.
 
 ## Status
 
-The block is signed off: the whole `signoff run` on the layout of run r5 gave
-SIGNOFF PASS, with 30 checks passed and four with nothing to judge (lock,
-rebuilt, levels, faults). A second whole run on the same layout from the
-project's checkout at commit a40b298 compared the locked limits (lock passed),
-renewed `runs/signoff.csv` and gave SIGNOFF PASS as well, and
-`signoff run --release` at commit 98e38d9 gave SIGNOFF PASS with 31 checks
-passed. Run r5 is `make signoff NUM_CORES=8` on a clean checkout with an
-empty `build/`. Its base stages ran at commit 867a073; the make was then
-stopped and started again at commit 4b19041, which built the two-round
-post-route repair, the project's scripts and the GDS, and the emptied pending
-list of commit fee1267 was in place when `signoff run` started. The figures
-below come from that run and from the project's scripts on the same layout.
-The flow files have not changed since commit 4b19041. `runs/signoff_r5.rst`
-records the run, and `runs/index.rst` lists every run.
+The block is signed off. Run r6 is one unbroken `make signoff` on a clean
+checkout of commit 4c5e275 with an empty `build/`: synthesis, the base flow,
+the two-round post-route repair, the hand-off views, the project's scripts
+and the whole `signoff run`, which gave SIGNOFF PASS with 31 checks passed
+and three with nothing to judge (lock, levels, faults). Its databases equal
+those of run r5 byte for byte, and every figure of sign-off equals r5's but
+the bench's run time. `signoff run --release` on r6's layout from the project's checkout at
+commit 6a4a231 compared the locked limits as well and gave SIGNOFF PASS with
+32 checks passed, lock and rebuilt among them, and levels and faults with
+nothing to judge. The figures below come from r6 and
+from the project's scripts in it. `runs/signoff_r6.rst` records the run,
+`runs/signoff_r5.rst` the changes that led to its layout, and
+`runs/index.rst` lists every run. The flow files have not changed since
+commit 4c5e275, but for the Makefile's default thread count, which is now
+the 8 that r5 and r6 used.
 
 SRAM timing rests on the kit's typical-only Liberty, so every figure on a path
 through an SRAM is an estimate. Insertion and skew are read with the kit's
 extraction of each corner, without the 5% OCV derates of setup and hold
 analysis.
 
-| Target | Limit | Measured (run r5) | State |
+| Target | Limit | Measured (run r6) | State |
 |---|---|---|---|
 | Setup, func, ss with 5% OCV | slack >= 0 | +0.036 ns (to the chip select of a feature SRAM) | met |
 | Setup, shift, ss | slack >= 0 | +19.48 ns | met |
@@ -89,27 +90,25 @@ The bench already has 12 runs, the most that sign-off takes, and took 76.5 s
 against its 70 s budget on a loaded machine, so a new test has to join an
 existing run.
 
-Closed in this round: the slew misses and the setup miss at ss of the
-previous layout. The post-route repair now reads the kit's corner extraction,
-buffers SRAM input pins on long nets in place of strings of antenna diodes,
-splits long nets that stay over the slew limit, and runs twice
-(`runs/signoff_r5.rst`, section 2). The hand-off views gained a shift-mode
-Liberty view for each corner, and the timing models no longer count the
-constraints' driving cell.
+Closed in this round: `make signoff` ran unbroken on one commit from a clean
+checkout (r6), and the Liberty views and the LEF abstract are committed in
+`views/`, where sign-off compares them with the ones `make handoff` builds
+(check `rebuilt`, 7 of 7 equal in r6). `make signoff` builds the hand-off
+views before the sign-off run, and the Makefile's default thread count is the
+one that built the signed-off layout, since routing repeats exactly only at
+one thread count.
 
-Weaknesses that fail no check: setup at ss has 36 ps of margin, on a path
-whose SRAM pin buffer adds 0.4 ns. A narrower buffer rule gave +0.172 ns in
-development run e3 at three threads, where 24 of the 25 checks run passed
-and goals lacked the bench's figure, since the bench was not run
-(`runs/input_buffers_e3.rst`), but it is not part
-of the flow until a whole `make signoff` has run with it; `pix_clk` skew at ss is 0.572 ns against 0.6 ns; r5 was stopped once
-between the base stages and the repair stage, so `make signoff` has not run
-in one unbroken run on one commit (a run from a clean checkout is under way
-for that).
+Weaknesses that fail no check:
 
-The Liberty views and the LEF abstract are now committed in `views/`, and
-sign-off compares them with the ones `make handoff` builds (check
-`rebuilt`); `make signoff` builds the hand-off views before the sign-off run.
+- Setup at ss has 36 ps of margin, on a path whose SRAM pin buffer adds
+  0.4 ns. A narrower buffer rule gave +0.172 ns in development run e3 at
+  three threads, where 24 of the 25 checks run passed and goals lacked the
+  bench's figure, since the bench was not run (`runs/input_buffers_e3.rst`).
+  The rule is not part of the flow until a whole `make signoff` has run with
+  it.
+- `pix_clk` skew at ss is 0.572 ns against 0.6 ns.
+- SRAM timing rests on the kit's typical-only Liberty view.
+- The mutant survivors above have no test.
 
 ## RTL freeze
 
