@@ -25,6 +25,7 @@ e2       bdb0989  GDS, signoff +0.002    0         +0.055     0          0     3
 r5       4b19041  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r5.rst
 r6       4c5e275  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r6.rst
 e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
+e4       6a4a231  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -43,5 +44,6 @@ routed runs is the worst over both modes and all three corners, from
 sign-off.
 
 e3 is a development run of a narrower SRAM input-buffer rule on r5's routed
-base, at three threads and judged on 25 checks. Its patch is not part of the
-flow.
+base, at three threads and judged on 25 checks. e4 is the same repair at
+eight threads with the whole sign-off, which failed only rebuilt, since the
+committed views are r6's. Their patch is not part of the flow.

@@ -66,11 +66,31 @@ Power, mW                      89.33        89.32
 The worst setup path of e3 runs from ``u_labeler/u_union_table/pending[64]``
 to ``u_labeler/u_feature_a/u_macro/csb1``, without a pin buffer.
 
-4 What remains
+4 Run e4 at eight threads
+=========================
+
+e4 ran the same repair with the patch on commit 6a4a231 at eight threads, the
+Makefile's default, on a copy of the routed base (byte for byte that of r6),
+then the rest of ``make signoff``: hand-off views, the project's scripts and
+the whole ``signoff run`` (73 minutes, beside other runs). Its sign-off
+figures equal e3's (setup +0.17163 ns at ss, hold +0.055763 ns, cell area
+393,869 um2). It gave:
+
+::
+
+   SIGNOFF FAIL otisco_cag (not signed off): 31 passed; failed: rebuilt; not applicable: levels, faults
+
+rebuilt failed as it must: the committed Liberty views are r6's, and e4's
+differ in 95 to 216 entries a file. The LEF abstract is equal. The project's
+scripts passed: clock skew at ss ``pix_clk`` 0.565 ns (r6 0.572), hold
+buffers 1.02% (398 cells), tt hold +0.174 / +0.092 ns in func / shift, and
+the scan shift and reset checks.
+
+5 What remains
 ==============
 
-The result rests on three threads, and the flow repeats exactly only at one
-thread count, so e3's layout is not what ``make signoff NUM_CORES=8`` would
-build with the patch. Adopting the rule takes a whole ``make signoff`` on a
-clean checkout with the patch committed, then new copies of the hand-off
-views in ``views/`` and a new ``runs/signoff.csv``.
+The rule is not part of the flow. Adopting it takes the patch committed to
+``flow/eco.tcl``, e4's hand-off views copied to ``views/``, a run with
+``--record`` to renew ``runs/signoff.csv``, and the figures of the documents
+brought up to date. A whole ``make signoff`` on a clean checkout with the
+patch would then show that the committed flow builds that layout.

@@ -104,8 +104,10 @@ Weaknesses that fail no check:
   0.4 ns. A narrower buffer rule gave +0.172 ns in development run e3 at
   three threads, where 24 of the 25 checks run passed and goals lacked the
   bench's figure, since the bench was not run (`runs/input_buffers_e3.rst`).
-  The rule is not part of the flow until a whole `make signoff` has run with
-  it.
+  Run e4, the same rule at eight threads with the whole sign-off, gave the
+  same figures and passed 31 checks, failing only rebuilt, since the
+  committed views are r6's. The rule is not part of the flow until the
+  views, `runs/signoff.csv` and the documents' figures are renewed with it.
 - `pix_clk` skew at ss is 0.572 ns against 0.6 ns.
 - SRAM timing rests on the kit's typical-only Liberty view.
 - The mutant survivors above have no test.
