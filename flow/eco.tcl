@@ -145,11 +145,30 @@ proc design_is_routed {args} {
 }
 # An SRAM input pin whose driver stands more than 200 um away (the macros'
 # data pins face away from much of their logic, so that such nets run
-# around the macro) gets a buf_8 just outside the keep-out beside it. The
-# long wire then ends at a gate area of 0.74 um2 in place of the SRAM pin's
-# 0.06, and needs no string of antenna diodes: the routed layout had up to
-# 53 on one such net, which broke the slew limit. The diodes on these nets
-# are removed, and antenna repair after routing adds what is still needed.
+# around the macro) gets a buf_8 just outside the keep-out beside it when
+# its net carries antenna diodes or the pin is over its slew limit in the
+# extraction. The long wire then ends at a gate area of 0.74 um2 in place of
+# the SRAM pin's 0.06, and needs no string of antenna diodes: the routed
+# layout had up to 53 on one such net, which broke the slew limit. The
+# diodes on these nets are removed, and antenna repair after routing adds
+# what is still needed. Other far pins keep their nets: a buffer on every
+# far pin (220 of them) put 0.4 ns on the chip-select path of a feature
+# SRAM, which then missed setup by 47 ps.
+
+# Pins over their slew limit in the current parasitics, with limit and slew
+proc slew_violators {} {
+  set report ""
+  tee -variable report -quiet {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line \
+           -> pin limit slew slack]} {
+      lappend pins [list $pin $limit $slew]
+    }
+  }
+  return $pins
+}
+
 proc pin_point {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -186,6 +205,10 @@ proc remove_diodes {net} {
 set dbu [$block getDbUnitsPerMicron]
 set input_buffers 0
 set diodes_removed 0
+array set slow_pin {}
+foreach entry [slew_violators] {
+  set slow_pin([lindex $entry 0]) 1
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -193,15 +216,18 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} continue
     lassign [pin_point $iterm] pin_x pin_y
     set driver_distance -1
+    set diodes 0
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
+      if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        incr diodes
+      } elseif {[$other isOutputSignal]} {
         lassign [pin_point $other] x y
         set driver_distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       }
     }
-    if {$driver_distance <= 200.0 * $dbu} continue
-    incr diodes_removed [remove_diodes $net]
     set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$driver_distance <= 200.0 * $dbu || (!$diodes && ![info exists slow_pin($pin)])} continue
+    incr diodes_removed [remove_diodes $net]
     set name [regsub -all {[/\[\]]} "eco_in_$pin" _]
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [sta::find_pin $pin] \
       -location [beside_pin $inst $iterm] -buffer_name $name -net_name ${name}_net
@@ -223,19 +249,6 @@ repair_design_helper
 # loads, as the extraction shows. Such a net, whose driver stands more than
 # 200 um from the loads over the design limit, gets a buf_8 halfway between
 # them, which takes those loads; its antenna diodes are removed as above.
-proc slew_violators {} {
-  set report ""
-  tee -variable report -quiet {report_check_types -max_slew -violators}
-  set pins {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line \
-           -> pin limit slew slack]} {
-      lappend pins [list $pin $limit $slew]
-    }
-  }
-  return $pins
-}
-
 array set far_loads {}
 foreach entry [slew_violators] {
   lassign $entry pin limit slew
