@@ -32,16 +32,16 @@ shift_clk   20 MHz     south   chip test and debug controller               shif
 
 The clock and reset pins stand as listed below, in um from the die's lower
 left corner (die 2170.74 x 2205.92 um). Each latency is the mean arrival of
-the clock at the block's registers on the signed-off layout (run r5 of the
+the clock at the block's registers on the signed-off layout (run r7 of the
 run table, sign-off's figures), in ns.
 
 =========== ======= ================ ============== ======= ======= =======
 Pin         Edge    Place (x, y)     Reset pin      ss      tt      ff
 =========== ======= ================ ============== ======= ======= =======
-pix_clk     west    0.0, 1103.3      pix_rst_n      3.06    1.73    1.14
-ras_clk     north   1347.6, 2205.9   ras_rst_n      2.45    1.35    0.88
-pclk        north   585.4, 2205.9    presetn        2.02    1.12    0.75
-shift_clk   south   1085.4, 0.0      none           3.39    1.89    1.24
+pix_clk     west    0.0, 1103.3      pix_rst_n      3.06    1.72    1.14
+ras_clk     north   1347.6, 2205.9   ras_rst_n      2.43    1.35    0.88
+pclk        north   585.4, 2205.9    presetn        2.02    1.11    0.74
+shift_clk   south   1085.4, 0.0      none           3.38    1.89    1.24
 =========== ======= ================ ============== ======= ======= =======
 
 ``pix_clk`` and ``shift_clk`` enter at the middle of their edges, ``ras_clk``
@@ -202,7 +202,8 @@ Total                                              3 %     54 mV
 
 ``make handoff`` builds the views below from the routed database after the
 post-route repair, each timing view in a session of its own corner and mode.
-The views of run r5 come from the layout that gave SIGNOFF PASS. Timing views
+The views committed in the repository come from the layout of the
+current flow, which gave SIGNOFF PASS in run r7. Timing views
 that involve the SRAMs at ss and ff rest on the SRAMs' typical-only Liberty
 view and are estimates.
 

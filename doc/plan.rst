@@ -1256,10 +1256,10 @@ and hold analysis and are not applied to them.
 The table above is the estimate from which the plan started. As built, the
 muxes are ``mux2_8``, the lines are ``buf_16`` stages, and the rasterizer and
 APB legs are short since their muxes stand near their pins (section 13.6). On
-the routed block of release run r5, with the kit's slow-corner extraction
-(maximum RC), the trees reach, at ss, 3.38 ns for ``pix_clk``, 2.55 ns for
+the routed block of run r7, with the kit's slow-corner extraction
+(maximum RC), the trees reach, at ss, 3.37 ns for ``pix_clk``, 2.55 ns for
 ``ras_clk``, 2.16 ns for ``pclk`` and 3.69 ns for ``shift_clk``, with skews
-of 0.57, 0.41, 0.30 and 0.57 ns.
+of 0.57, 0.36, 0.30 and 0.57 ns.
 
 13.8 Skew
 ---------

@@ -26,6 +26,7 @@ r5       4b19041  GDS, signoff +0.036    0         +0.056     0          0     3
 r6       4c5e275  GDS, signoff +0.036    0         +0.056     0          0     396,330    signoff_r6.rst
 e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 e4       6a4a231  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
+r7       95ce660  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r7.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -46,4 +47,6 @@ sign-off.
 e3 is a development run of a narrower SRAM input-buffer rule on r5's routed
 base, at three threads and judged on 25 checks. e4 is the same repair at
 eight threads with the whole sign-off, which failed only rebuilt, since the
-committed views are r6's. Their patch is not part of the flow.
+committed views are r6's. Commit 95ce660 made their rule part of the flow,
+and r7 is one unbroken ``make signoff`` on a clean checkout of it, whose
+repaired database equals e4's byte for byte.

@@ -20,8 +20,8 @@ are the nets whose strings of diodes broke the slew limit in run r4.
 keeps the distance test and adds the second condition: a far pin gets the
 buffer only when its net has antenna diodes or the pin is over its slew limit
 in the corner extraction. The slew test moves ahead of the pin loop so that
-both steps use it. The patch is not part of the flow: the signed-off layout
-and ``make signoff`` still use the rule of r5.
+both steps use it. When e3 and e4 ran, the patch was not part of the flow;
+commit 95ce660 made it so (section 5).
 
 3 Run
 =====
@@ -86,11 +86,19 @@ scripts passed: clock skew at ss ``pix_clk`` 0.565 ns (r6 0.572), hold
 buffers 1.02% (398 cells), tt hold +0.174 / +0.092 ns in func / shift, and
 the scan shift and reset checks.
 
-5 What remains
-==============
+5 Adoption
+==========
 
-The rule is not part of the flow. Adopting it takes the patch committed to
-``flow/eco.tcl``, e4's hand-off views copied to ``views/``, a run with
-``--record`` to renew ``runs/signoff.csv``, and the figures of the documents
-brought up to date. A whole ``make signoff`` on a clean checkout with the
-patch would then show that the committed flow builds that layout.
+Commit 95ce660 applied the patch to ``flow/eco.tcl`` and copied e4's six
+Liberty views to ``views/`` (its LEF abstract equals the one there). From a
+checkout of 95ce660 on e4's build, ``signoff run --record`` (six threads,
+50 minutes) then gave:
+
+::
+
+   SIGNOFF PASS otisco_cag: 31 passed; not applicable: levels, faults, record
+
+with rebuilt passing 7 of 7, and wrote the figures of ``runs/signoff.csv``
+(commit a46d5e9): setup +0.171628 ns at ss, hold +0.055763 ns, cell area
+393,869 um2, power 89.316 mW. Run r7 (``signoff_r7.rst``) then built the
+layout from a clean checkout of 95ce660 with ``make signoff``.

@@ -12,48 +12,50 @@ two modes (`func`, `shift`).
 
 ![Routed layout](runs/otisco_cag_routed.png)
 
-The picture is the signed-off layout of runs r5 and r6 (the same database):
+The picture is the signed-off layout of run r7:
 the mask SRAMs in the north-east, the 1 KB SRAMs in the south-east, the
 labeler and union table (green) west of them, the rasterizer and register
 file in the north-west and clock cells in red.
 
 ## Status
 
-The block is signed off. Run r6 is one unbroken `make signoff` on a clean
-checkout of commit 4c5e275 with an empty `build/`: synthesis, the base flow,
+The block is signed off. Run r7 is one unbroken `make signoff` on a clean
+checkout of commit 95ce660 with an empty `build/`: synthesis, the base flow,
 the two-round post-route repair, the hand-off views, the project's scripts
 and the whole `signoff run`, which gave SIGNOFF PASS with 31 checks passed
-and three with nothing to judge (lock, levels, faults). Its databases equal
-those of run r5 byte for byte, and every figure of sign-off equals r5's but
-the bench's run time. `signoff run --release` on r6's layout from the project's checkout at
-commit 6a4a231 compared the locked limits as well and gave SIGNOFF PASS with
-32 checks passed, lock and rebuilt among them, and levels and faults with
-nothing to judge. The figures below come from r6 and
-from the project's scripts in it. `runs/signoff_r6.rst` records the run,
-`runs/signoff_r5.rst` the changes that led to its layout, and
-`runs/index.rst` lists every run. The flow files have not changed since
-commit 4c5e275, but for the Makefile's default thread count, which is now
-the 8 that r5 and r6 used.
+and three with nothing to judge (lock, levels, faults).
+Commit 95ce660 narrowed the post-route repair's rule for buffers at SRAM
+input pins (`runs/input_buffers_e3.rst`), which raised the setup margin at
+ss from 36 ps to 172 ps. r7's repaired database equals that of development
+run e4 byte for byte, on which `signoff run --record` from a checkout of
+95ce660 also gave SIGNOFF PASS and wrote the figures of `runs/signoff.csv`.
+`signoff run --release` on e4's layout from the project's checkout at commit
+a46d5e9 compared the locked limits as well and gave SIGNOFF PASS with 32
+checks passed, lock, rebuilt and record among them, and levels and faults
+with nothing to judge. The figures below come
+from r7 and from the project's scripts in it. `runs/signoff_r7.rst` records
+the run, `runs/signoff_r5.rst` and `runs/input_buffers_e3.rst` the changes
+that led to its layout, and `runs/index.rst` lists every run.
 
 SRAM timing rests on the kit's typical-only Liberty, so every figure on a path
 through an SRAM is an estimate. Insertion and skew are read with the kit's
 extraction of each corner, without the 5% OCV derates of setup and hold
 analysis.
 
-| Target | Limit | Measured (run r6) | State |
+| Target | Limit | Measured (run r7) | State |
 |---|---|---|---|
-| Setup, func, ss with 5% OCV | slack >= 0 | +0.036 ns (to the chip select of a feature SRAM) | met |
-| Setup, shift, ss | slack >= 0 | +19.48 ns | met |
-| Hold, func, ss / tt / ff | slack >= 0 | +0.325 / +0.172 / +0.098 ns | met |
-| Hold, shift, ss / tt / ff | slack >= 0 | +0.312 / +0.130 / +0.056 ns | met |
-| Hold at tt, project report, func / shift | slack >= 0 | +0.172 / +0.102 ns | met |
+| Setup, func, ss with 5% OCV | slack >= 0 | +0.172 ns (to the chip select of a feature SRAM) | met |
+| Setup, shift, ss | slack >= 0 | +19.49 ns | met |
+| Hold, func, ss / tt / ff | slack >= 0 | +0.328 / +0.174 / +0.099 ns | met |
+| Hold, shift, ss / tt / ff | slack >= 0 | +0.311 / +0.128 / +0.056 ns | met |
+| Hold at tt, project report, func / shift | slack >= 0 | +0.174 / +0.092 ns | met |
 | Slew, load and fanout | kit and design limits | no miss | met |
-| Clock-pin slew | <= 150 ps | 128 ps | met |
-| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.02% (399 cells) | met |
-| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.38, ras 2.55, pclk 2.16 ns | met |
+| Clock-pin slew | <= 150 ps | 124 ps | met |
+| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.02% (398 cells) | met |
+| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.37, ras 2.55, pclk 2.16 ns | met |
 | Insertion, shift_clk through its muxes, ss | <= 4.0 ns | 3.69 ns | met |
-| Skew within each functional domain, ss | <= 0.6 ns | pix 0.57, ras 0.41, pclk 0.30 ns | met |
-| Skew across all flops in shift, ss | <= 0.8 ns | 0.57 ns | met |
+| Skew within each functional domain, ss | <= 0.6 ns | pix 0.565, ras 0.36, pclk 0.30 ns | met |
+| Skew across all flops in shift, ss | <= 0.8 ns | 0.565 ns | met |
 | Starting utilization | 48% | 47.92% at the floorplan | met |
 | Outline aspect ratio | <= 1.5 | 1.02 (2150.50 x 2184.16 um core) | met |
 | Static IR drop, VPWR and VGND | <= 3% (block's own share 1.5%) | 0.039% (0.70 mV) | met |
@@ -81,35 +83,27 @@ test was found that the specification can judge:
   always 0 (sign-off's equivalence proof ran out of time on it).
 - 31 differs only when the gate's row count reaches 32,768 before a start,
   which takes 65,536 rows of fixed length, about 1,000 s of bench time
-  against the bench's budget of 70 s.
+  against the 40 s that sign-off advises for all bench runs together.
 - 6 moves the first snapshot after a pixel reset one `pix_clk` cycle earlier
   with the same counts (in a sweep of 30 reset times, `apb_irq` rose one
   `pclk` cycle early in 9). The specification sets no exact snapshot cycle.
 
-The bench already has 12 runs, the most that sign-off takes, and took 76.5 s
-against its 70 s budget on a loaded machine, so a new test has to join an
-existing run.
+The bench already has 12 runs, the most that sign-off takes, and they took
+92 s together in r7 on a loaded machine, where sign-off advises under 40 s
+since gate-level simulation and mutants repeat them, so a new test has to
+join an existing run.
 
-Closed in this round: `make signoff` ran unbroken on one commit from a clean
-checkout (r6), and the Liberty views and the LEF abstract are committed in
-`views/`, where sign-off compares them with the ones `make handoff` builds
-(check `rebuilt`, 7 of 7 equal in r6). `make signoff` builds the hand-off
-views before the sign-off run, and the Makefile's default thread count is the
-one that built the signed-off layout, since routing repeats exactly only at
-one thread count.
+Closed in this round: the narrower SRAM input-buffer rule is part of the
+flow, with its Liberty views in `views/` and its figures in
+`runs/signoff.csv`, and `make signoff` built its layout unbroken from a clean
+checkout (r7).
 
 Weaknesses that fail no check:
 
-- Setup at ss has 36 ps of margin, on a path whose SRAM pin buffer adds
-  0.4 ns. A narrower buffer rule gave +0.172 ns in development run e3 at
-  three threads, where 24 of the 25 checks run passed and goals lacked the
-  bench's figure, since the bench was not run (`runs/input_buffers_e3.rst`).
-  Run e4, the same rule at eight threads with the whole sign-off, gave the
-  same figures and passed 31 checks, failing only rebuilt, since the
-  committed views are r6's. The rule is not part of the flow until the
-  views, `runs/signoff.csv` and the documents' figures are renewed with it.
-- `pix_clk` skew at ss is 0.572 ns against 0.6 ns.
-- SRAM timing rests on the kit's typical-only Liberty view.
+- `pix_clk` skew at ss is 0.565 ns against 0.6 ns.
+- SRAM timing rests on the kit's typical-only Liberty view, so the setup
+  margin of 172 ps at ss, on a path to an SRAM's chip select, is an
+  estimate.
 - The mutant survivors above have no test.
 
 ## RTL freeze
