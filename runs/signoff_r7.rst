@@ -78,12 +78,18 @@ asserted, and the four-state reset check passed.
 
 ``signoff run --release`` ran on e4's layout, which equals r7's byte for byte,
 from the project's checkout at commit a46d5e9 (six threads, 40 minutes,
-beside r7) and gave SIGNOFF PASS: 32 checks passed, lock (the locked limits),
+beside r7), and then on r7's own build from the project's checkout at commit
+03c046f, the commit of this record (eight threads, 43 minutes, beside a CI
+run). Both gave SIGNOFF PASS: 32 checks passed, lock (the locked limits),
 rebuilt and record among them, and levels and faults had nothing to judge.
+The second run's 93 figures equal r7's but the bench's run time (91.9 s).
 
 ::
 
    SIGNOFF PASS otisco_cag: 32 passed; not applicable: levels, faults
+
+``.ci/run`` on a clean clone of 03c046f, with an empty HOME, gave
+``ci: 8 passed, 0 failed``.
 
 5 What remains
 ==============

@@ -29,10 +29,11 @@ input pins (`runs/input_buffers_e3.rst`), which raised the setup margin at
 ss from 36 ps to 172 ps. r7's repaired database equals that of development
 run e4 byte for byte, on which `signoff run --record` from a checkout of
 95ce660 also gave SIGNOFF PASS and wrote the figures of `runs/signoff.csv`.
-`signoff run --release` on e4's layout from the project's checkout at commit
-a46d5e9 compared the locked limits as well and gave SIGNOFF PASS with 32
+`signoff run --release` on r7's build from the project's checkout at commit
+03c046f compared the locked limits as well and gave SIGNOFF PASS with 32
 checks passed, lock, rebuilt and record among them, and levels and faults
-with nothing to judge. The figures below come
+with nothing to judge; so did the same run on e4's layout at commit a46d5e9.
+`.ci/run` on a clean clone of 03c046f passed (8 passed, 0 failed). The figures below come
 from r7 and from the project's scripts in it. `runs/signoff_r7.rst` records
 the run, `runs/signoff_r5.rst` and `runs/input_buffers_e3.rst` the changes
 that led to its layout, and `runs/index.rst` lists every run.
