@@ -50,3 +50,7 @@ eight threads with the whole sign-off, which failed only rebuilt, since the
 committed views are r6's. Commit 95ce660 made their rule part of the flow,
 and r7 is one unbroken ``make signoff`` on a clean checkout of it, whose
 repaired database equals e4's byte for byte.
+
+``project_checks_bad_input.rst`` records run b1, which gave each of the
+project's own checks a bad input on r7's build at commit ce89452. It ran no
+flow stage and has no row above.

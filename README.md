@@ -94,10 +94,13 @@ The bench already has 12 runs, the most that sign-off takes, and they took
 since gate-level simulation and mutants repeat them, so a new test has to
 join an existing run.
 
-Closed in this round: the narrower SRAM input-buffer rule is part of the
+Closed in the last rounds: the narrower SRAM input-buffer rule is part of the
 flow, with its Liberty views in `views/` and its figures in
 `runs/signoff.csv`, and `make signoff` built its layout unbroken from a clean
-checkout (r7).
+checkout (r7). Each of the project's own checks (scan shift, four-state
+reset, hold-buffer share, tt hold, clock insertion and the floorplan check)
+was then given bad inputs on r7's build and failed on every one
+(`runs/project_checks_bad_input.rst`, run b1).
 
 Weaknesses that fail no check:
 
