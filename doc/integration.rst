@@ -234,4 +234,6 @@ view and are estimates.
      - the constraints of ``func`` and ``shift``
 
 The hold-repair buffer share over all modes and corners and the tt hold reports
-are delivered with the views.
+are delivered with the views. ``make project-checks`` writes them to
+``build/checks/`` as ``hold_share.txt``, ``hold_tt_func.txt`` and
+``hold_tt_shift.txt``.
