@@ -42,7 +42,7 @@ CORNER ?= ss
 # ----------------------------------------------------------------------------
 views: $(SRAM_VIEWS)
 
-$(SRAM_VIEWS): scripts/sram_views.py
+$(SRAM_VIEWS) &: scripts/sram_views.py
 	python3 scripts/sram_views.py --out $(VIEWS)
 
 # ----------------------------------------------------------------------------
