@@ -100,7 +100,9 @@ flow, with its Liberty views in `views/` and its figures in
 checkout (r7). Each of the project's own checks (scan shift, four-state
 reset, hold-buffer share, tt hold, clock insertion and the floorplan check)
 was then given bad inputs on r7's build and failed on every one
-(`runs/project_checks_bad_input.rst`, run b1).
+(`runs/project_checks_bad_input.rst`, run b1). After r7 the Makefile's rule
+for the run-time SRAM views became one grouped target, since `make -j2` in CI
+ran their generator twice at once; the views it writes are unchanged.
 
 Weaknesses that fail no check:
 
