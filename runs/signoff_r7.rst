@@ -91,6 +91,13 @@ The second run's 93 figures equal r7's but the bench's run time (91.9 s).
 ``.ci/run`` on a clean clone of 03c046f, with an empty HOME, gave
 ``ci: 8 passed, 0 failed``.
 
+A third release-bar run used r7's build from the project's checkout at
+commit c3ff2c5, after run b1 and the Makefile's grouped SRAM view target
+(eight threads, 42 minutes, alone on the machine). It gave SIGNOFF PASS with
+32 checks passed, and its 93 figures equal r7's but the bench's run time
+(93.7 s). ``.ci/run`` on a clean clone of 483dcdb, whose files equal
+c3ff2c5's but the README, gave ``ci: 8 passed, 0 failed``.
+
 5 What remains
 ==============
 

@@ -33,7 +33,9 @@ run e4 byte for byte, on which `signoff run --record` from a checkout of
 03c046f compared the locked limits as well and gave SIGNOFF PASS with 32
 checks passed, lock, rebuilt and record among them, and levels and faults
 with nothing to judge; so did the same run on e4's layout at commit a46d5e9.
-`.ci/run` on a clean clone of 03c046f passed (8 passed, 0 failed). The figures below come
+`.ci/run` on a clean clone of 03c046f passed (8 passed, 0 failed). At commit
+c3ff2c5 the same release run on r7's build gave SIGNOFF PASS again with 32
+checks and r7's figures, and `.ci/run` passed on a clean clone of 483dcdb. The figures below come
 from r7 and from the project's scripts in it. `runs/signoff_r7.rst` records
 the run, `runs/signoff_r5.rst` and `runs/input_buffers_e3.rst` the changes
 that led to its layout, and `runs/index.rst` lists every run.
