@@ -70,3 +70,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_row_cycles"
 max = 512
+
+# outline fixed at RTL freeze from 48% starting utilization:
+# die 2170.74 x 2205.92 um (4,788,479 um2), aspect 1.02
+[[goal]]
+figure = "die_area_um2"
+max = 4790000
