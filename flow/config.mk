@@ -60,6 +60,9 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # Floorplan
 # ----------------------------------------------------------------------------
 export FLOORPLAN_UTILIZATION = 48
+# Outline fixed at RTL freeze (commit 02d0e6a) from 48% utilization
+export FLOORPLAN_CORE_WIDTH  = 2150.50
+export FLOORPLAN_CORE_HEIGHT = 2184.16
 export FLOORPLAN_MARGIN      = 80
 export FLOORPLAN_BLOCK_GAP   = 196
 export FLOORPLAN_CHANNEL     = 100

@@ -87,10 +87,16 @@ set label_block_width  [expr {2 * $label_width + $channel}]
 set label_block_height [expr {2 * $label_height + $channel}]
 set stack_height [expr {2 * $margin + $mask_block_height + $block_gap + $label_block_height}]
 
-set core_height [expr {max(sqrt($core_area), $stack_height)}]
-set core_width  [expr {$core_area / $core_height}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline was fixed at RTL freeze from the derivation above, since the
+# chip reserves one slot of this size for each of the four copies. The
+# derived core is only reported against it.
+set core_width  $::env(FLOORPLAN_CORE_WIDTH)
+set core_height $::env(FLOORPLAN_CORE_HEIGHT)
+if {$core_height < $stack_height} {
+  utl::error FLW 904 "core height $core_height um is below the macro stack of $stack_height um"
+}
+set start_utilization [expr {((1.0 - $tap_share) * $macro_area + $cell_area) \
+                              / ($core_width * $core_height) + $tap_share}]
 
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect > 1.5} {
@@ -115,6 +121,8 @@ set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $die_x1 $die_y1]
 
 utl::info FLW 900 [format "cells %.0f um2 (%d flops at scan size), macros %.0f um2, tap share %.4f" \
   $cell_area $flop_count $macro_area $tap_share]
-utl::info FLW 900 [format "core %.2f x %.2f um (%.3f mm2) for %.0f%% utilization, aspect %.3f" \
-  $core_width $core_height [expr {$core_width * $core_height / 1.0e6}] \
-  [expr {100 * $utilization}] $aspect]
+utl::info FLW 900 [format "derived core %.3f mm2 for %.0f%% utilization; fixed core %.2f x %.2f um (%.3f mm2), aspect %.3f" \
+  [expr {$core_area / 1.0e6}] [expr {100 * $utilization}] $core_width $core_height \
+  [expr {$core_width * $core_height / 1.0e6}] $aspect]
+utl::info FLW 900 [format "estimated starting utilization %.2f%% of the fixed core" \
+  [expr {100 * $start_utilization}]]

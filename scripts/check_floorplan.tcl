@@ -76,9 +76,24 @@ if {$::env(SCAN_CHAINS) != 8} {
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
+# The outline fixed at RTL freeze, in dbu, with the die margin of 22 sites
+# and 4 rows on each side
+set fixed_core [list 10120 10880 2160620 2195040]
+set fixed_die  [list 0 0 2170740 2205920]
+if {$::env(FLOORPLAN_CORE_WIDTH) != 2150.50 || $::env(FLOORPLAN_CORE_HEIGHT) != 2184.16} {
+  fail "core set to $::env(FLOORPLAN_CORE_WIDTH) x $::env(FLOORPLAN_CORE_HEIGHT) um, not 2150.50 x 2184.16 um"
+}
 set core [$block getCoreArea]
+set die  [$block getDieArea]
+foreach {name box fixed} [list core $core $fixed_core die $die $fixed_die] {
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$corners ne $fixed} {
+    fail "$name ([join $corners {, }]) dbu differs from the fixed outline ([join $fixed {, }])"
+  }
+}
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
+puts [format "FIGURE die_um %.2f x %.2f" [um [$die dx]] [um [$die dy]]]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
 if {$aspect > 1.5} {
   fail [format "core aspect ratio %.3f above 1.5" $aspect]
@@ -118,8 +133,9 @@ if {[info exists ::env(CHECK_START_ODB)] && $::env(CHECK_START_ODB) ne ""} {
   }
   set start_utilization [expr {100.0 * $start_area / $core_area}]
   puts [format "FIGURE start_utilization_pct %.2f" $start_utilization]
-  if {abs($start_utilization - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
-    fail [format "starting utilization %.2f%%, not within 1 point of %s%%" \
+  # The target is stated in whole percent, so it holds from 47.5% to 48.5%
+  if {abs($start_utilization - $::env(FLOORPLAN_UTILIZATION)) > 0.5} {
+    fail [format "starting utilization %.2f%%, not within 0.5 point of %s%%" \
       $start_utilization $::env(FLOORPLAN_UTILIZATION)]
   }
 }
