@@ -132,9 +132,18 @@ handoff: eco
 # ----------------------------------------------------------------------------
 SIGNOFF := signoff run signoff/otisco_cag.toml -j $(NUM_CORES)
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run ir-feeds
 
-signoff: eco handoff check-floorplan clock-insertion
+# The supply feed points of the IR analysis, written from the final layout
+# and compared by sign-off with the committed signoff/otisco_cag.feeds.toml
+ir-feeds: eco
+	@mkdir -p build/checks
+	IR_ODB=$(FINAL)/6_final.odb IR_FEEDS=build/checks/otisco_cag.feeds.toml \
+	  openroad -no_init -exit scripts/ir_feeds.tcl > build/checks/ir_feeds.log 2>&1 \
+	  || { cat build/checks/ir_feeds.log; exit 1; }
+	grep straps build/checks/ir_feeds.log
+
+signoff: eco handoff check-floorplan clock-insertion ir-feeds
 	$(MAKE) --no-print-directory -k project-checks signoff-run
 
 signoff-run:

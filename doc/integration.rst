@@ -183,8 +183,13 @@ loses no record.
 7 Power
 =======
 
-The block's ``VPWR`` and ``VGND`` pins are the met5 straps of its grid, and the
-chip's grid joins them there. IR analysis counts 4 mW for each of the eight
+The block's ``VPWR`` and ``VGND`` pins are the met5 straps of its grid, 80 of
+each net, 1.60 um wide at a 27.20 um pitch. They run the width of the core,
+from x = 10.12 um to x = 2,160.62 um, so each ends 10.12 um inside the west and
+east die edges. met5 is the top metal, so no chip wire can cross the block,
+and the chip's grid must join every strap at both of its ends, on met5 from
+the west and from the east across the die margin. The block's IR analysis is
+fed only at those ends, one point at each end of each strap. IR analysis counts 4 mW for each of the eight
 SRAMs on top of the logic's power. Static drop is limited to 3 % of the supply on
 each net, from the chip's supply to every cell in the block. The chip's drop and
 the block's drop add, so the limit is split as listed below.

@@ -1081,6 +1081,33 @@ core with it. The utilization is set by die cost, since four copies share the
 die. It leaves the logic at about 14 % of the free area, so congestion comes
 only from the channels and the macro faces.
 
+The outline was fixed at RTL freeze (commit 02d0e6a) from the synthesized
+area, with each flop counted at the size of its scan twin and the taps at
+their share of the area that the macros leave. The figures are listed below.
+
+=================================== ===================================
+Quantity                            Value
+=================================== ===================================
+Standard cells                      307,293 um2
+Macros                              1,901,004 um2
+Tap share                           1.64 %
+Core for 48 %                       (0.9836 x 1,901,004 + 307,293) / (0.48 - 0.0164) = 4.696 mm2
+Core, rounded up to sites and rows  2,150.50 x 2,184.16 um (4,675 sites by 803 rows), 4.697 mm2
+Die, 22 sites and 4 rows margin     2,170.74 x 2,205.92 um, 4.788 mm2
+Aspect ratio                        1.02
+=================================== ===================================
+
+The chip reserves one slot of this size for each of the four copies, so the
+flow sets the core and die as fixed figures and no longer derives them from
+each synthesis. Its floorplan step reports the 48 % core of the netlist at
+hand and the estimated starting utilization of the fixed core. The floorplan
+check fails when the core or the die differs from these figures, or when the
+starting utilization measured at the floorplan, taps and scan flops
+included, leaves 48 % by more than 0.5 point. The target is given in whole
+percent and so covers 47.5 % to 48.5 %. On this core one point is 46,970 um2
+of cells, about 15 % of the standard-cell area, far beyond what a repair of
+the frozen netlist adds.
+
 13.2 Macro blocks
 -----------------
 
@@ -1193,6 +1220,29 @@ supply on each net, 54 mV at 1.80 V. The chip's grid and the block's grid carry
 the same current in series, so their drops add. The block is designed to take
 1.5 % (27 mV) from its met5 pins to every cell and SRAM supply pin, and leaves
 1.5 % to the chip's grid up to those pins.
+
+The met5 straps are 1.60 um wide at a 27.20 um pitch for each net, 80 straps
+of each net over the core height, and each runs the 2,150.5 um core width.
+Because met5 is the top metal, no chip wire can cross the block to feed a
+strap along its length, and the chip joins each strap only at its west and
+east ends. The analysis is therefore fed at those ends alone. The expected
+drop follows from the straps alone, with the load spread evenly along them.
+
+=================================== ===========================================
+Quantity                            Value
+=================================== ===========================================
+met5 sheet resistance               0.0285 ohm per square (kit LEF, nominal)
+One strap, end to end               0.0285 x 2,150.5 / 1.60 = 38.3 ohm
+Supply current at 89.3 mW           89.3 / 1.80 = 49.6 mA per net
+Current per strap                   49.6 / 80 = 0.62 mA
+Drop at mid-strap, fed at both ends 0.62 mA x 38.3 ohm / 8 = 3.0 mV (0.16 %)
+=================================== ===========================================
+
+The met4 straps and met1 rails below add the drop that the analysis found with
+every strap fed along its length, 0.70 mV, so the block should show about
+3.7 mV (0.21 %), well inside its 27 mV share. The SRAMs draw 32 mW from the
+eastern half, so the eastern straps carry more than the mean, closer to their
+feed, and the figure may be some tenths of a millivolt higher.
 
 13.6 Clock structure
 --------------------

@@ -2,7 +2,7 @@
 # otisco_cag.toml : sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/otisco_cag.limits.toml"
+include = ["signoff/otisco_cag.limits.toml", "signoff/otisco_cag.feeds.toml"]
 design  = "design.json"
 patience = 4
 
@@ -135,6 +135,10 @@ reason = "counter snapshots are held while the acknowledge is up, and the APB si
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
+# The supply pins are the met5 straps, and met5 is the top metal, so the
+# chip can join a strap only at its west and east ends. The feed points of
+# each net stand at those ends in signoff/otisco_cag.feeds.toml, written by
+# 'make ir-feeds' from the layout and compared below.
 [power]
 mode     = "func"
 workload = "test=workload"
@@ -151,6 +155,10 @@ built     = "build/handoff/*.lib"
 [[rebuilt]]
 committed = "views/otisco_cag.lef"
 built     = "build/handoff/otisco_cag.lef"
+
+[[rebuilt]]
+committed = "signoff/otisco_cag.feeds.toml"
+built     = "build/checks/otisco_cag.feeds.toml"
 
 # ----------------------------------------------------------------------------
 # Goals
