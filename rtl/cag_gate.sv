@@ -511,6 +511,11 @@ module cag_gate
   read_only_complete: assert property (@(posedge clk) disable iff (!own_alive)
     !read_now || is_ahead(complete, beat_ring_row));
 
+  // R is kept in six bits, so the row read must lie in the 32 rows from R
+  // taken modulo 64. With the check above it lies in R to C-1.
+  read_not_released: assert property (@(posedge clk) disable iff (!own_alive)
+    !read_now || (PTR_BITS'(beat_ring_row[PTR_BITS-1:0] - release_count) < PTR_BITS'(RING_ROWS)));
+
   start_released_zero: assert property (@(posedge clk) disable iff (!own_alive)
     !start_now || (release_count == '0));
 

@@ -598,4 +598,12 @@ module cag_raster
   rectangle_not_complete: assert property (@(posedge clk) disable iff (!own_alive)
     !accept_walk || !is_ahead(complete, hold_first_row));
 
+  // The address holds a row modulo 32. Rows R to C-1 may be read by the gate,
+  // so a write must not fall in any of their slots. The wipe at a start is
+  // left out, because it clears every slot by design.
+  write_outside_read_rows: assert property (@(posedge clk) disable iff (!own_alive)
+    !(running && mask_en && mask_we)
+    || !is_ahead(complete - released,
+                 ROW_BITS'(5'({mask_addr[8:6], mask_addr[MASK_ADDR-1 -: 2]} - released[4:0]))));
+
 endmodule

@@ -75,9 +75,18 @@ hand in a scratch copy of the RTL (not kept in the repository) and run through
 port compared cycle by cycle against the true RTL. No port differed, and no
 test was found that the specification can judge:
 
-- 23 and 90 add SRAM reads whose data is never used. The kit's SRAM model
-  prints a read-and-write collision warning for both, which the bench can't
-  see, and the RTL assertion that catches 23 is left out of mutant runs.
+- 23 and 90 add SRAM reads whose data is never used, and each such read
+  meets a write to the same word on the other port. The kit's SRAM model only
+  prints a warning for that, so RTL assertions now fail the bench on it.
+  `read_write_apart` in the 1 KB wrapper compares both ports at each
+  `pix_clk` edge, and `mask_word_exclusive` compares the selects of each
+  mask macro. Each end of the ring checks the ring rule in its own domain
+  (`read_only_complete` and `read_not_released` in the gate,
+  `rectangle_not_complete` and `write_outside_read_rows` in the rasterizer).
+  Made by hand, 23 fails `read_write_apart` in 2 of the 12 bench runs and 90
+  fails `mask_word_exclusive` in 7. Sign-off simulates mutants on the RTL as
+  Yosys reads it, without assertions, so both still survive there, and the
+  mutant run after the change again gave 26 of 30 and 17 of 20.
 - 32 and 99 let the larger root win a merge. Records, their cycles and the
   counters stay the same, and only the order of records within one row end
   changes, which "Otisco-CAG ports and registers", section 8, leaves free.
@@ -112,7 +121,7 @@ Weaknesses that fail no check:
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
   margin of 172 ps at ss, on a path to an SRAM's chip select, is an
   estimate.
-- The mutant survivors above have no test.
+- The mutant survivors above have no test that acts in a mutant run.
 
 ## RTL freeze
 
