@@ -94,9 +94,18 @@ listed below. No port accepts a transfer while the logic behind it is in reset.
 ===========
 
 The chip's debug scheme stops the functional clocks and dumps the whole state
-through the eight scan chains from ``shift_clk``. The test clock muxes inside
-the block are plain muxes, so every clock must be stopped low while
-``test_mode`` and ``scan_en`` change. The sequences are listed below.
+through the eight scan chains from ``shift_clk``. This is the state dump of
+*Silicon debug* (B. Vermeulen, Y.-C. Hsu and R. Ruiz, Test & Measurement World,
+October 2006), section "Using DFD logic", which reuses the chains of
+manufacturing test and has the functional trees follow the test clock while the
+chains are shifted out.
+
+4.1 Entry and exit
+------------------
+
+The test clock muxes inside the block are plain muxes, so every clock must be
+stopped low while ``test_mode`` and ``scan_en`` change. The sequences are
+listed below.
 
 ===== ============================================ ============================================
 Step  Entry                                        Exit
@@ -115,6 +124,59 @@ is 1 the internal resets are held released, so a dump taken while a reset pin is
 low still shifts every flop, and the SRAM chip selects are held inactive, so the
 memories keep their contents. The chain definition file delivered with the
 netlist gives the order and length of every chain.
+
+4.2 Decoding a dump
+-------------------
+
+A dump is taken by the entry sequence of section 4.1 (*Otisco-CAG plan*,
+section 11.3), then as many ``shift_clk`` cycles as the longest chain has cells,
+with every ``scan_out`` pin sampled once in each cycle before the rising edge,
+and then the exit sequence. All eight chains shift together, and the dump takes
+50 ns for each cycle.
+
+The chain definition file is decoded without the netlist. Lines that start
+with ``#`` are comments. Each chain is one line ``chain INDEX CLOCK scan_in[I]
+scan_out[O] LENGTH``, followed by its LENGTH cells one to a line, from
+``scan_in`` to ``scan_out``. The cell listed last drives ``scan_out``, so its
+bit is on the pin before the first rising edge, and cell p of a chain of length
+L (p = 0 next to ``scan_in``) leaves after L - 1 - p rising edges. A shorter
+chain is followed on its pin by the bits that entered at its ``scan_in``. Each
+cell is named as in the hand-off netlist, the RTL register bit with a suffix
+from synthesis, so ``u_regs/commit_req$_DFF_PN0_`` holds ``commit_req`` of the
+register file. Flops without a reset (the staging registers, the union table
+entries and most data registers) hold their power-up values until they are
+first written, so their bits mean something only from then on.
+
+The dump holds every flop of the three functional domains, the synchronizers
+and the reset synchronizers included. A domain whose reset pin is low appears
+in its reset state, and it returns to reset at exit while the pin stays low.
+The state that the dump does not hold is listed below.
+
+====================================================== =================================================
+State                                                  Why it is not in the dump
+====================================================== =================================================
+Contents of the eight SRAMs                            no scan path reads them, and their chip selects
+                                                       are held inactive, so they are kept unchanged
+Input registers of the SRAMs, and read data that a     the macros are not scanned
+macro presented but the block had not captured when
+the clocks stopped
+Latches of the clock gates                             they follow their enables while the clock is low
+Levels on the input ports                              they reach no flop while ``scan_en`` is 1
+====================================================== =================================================
+
+Debug software can name each bit with the file and then compute the
+combinational signals between the flops from the netlist (*Silicon debug*,
+section "Expanding the data"). A signal that depends on SRAM read data cannot be
+computed from the dump. If each ``scan_in[I]`` takes back the bits that left its
+``scan_out[O]``, delayed by the difference between the number of cycles shifted
+and the chain's length, every flop holds its stopped value again at exit, and
+the functional clocks can be restarted on that state. Otherwise the flops hold
+the bits shifted in, and the block is reset and started again as in
+section 5.1. ``make state-dump`` simulates the routed netlist at three stop
+points, decodes each dump with the chain file alone and compares every bit
+with the flop it names, compares the SRAM contents before entry and after
+exit, and restarts the functional clocks on the restored state. It writes
+``build/checks/state_dump.txt``.
 
 5 Software
 ==========

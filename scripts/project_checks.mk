@@ -1,5 +1,5 @@
 # ============================================================================
-# project_checks.mk : scan shift, reset X, hold share and tt hold
+# project_checks.mk : scan shift, state dump, reset X and hold
 # ============================================================================
 
 # Included by the top Makefile after RESULTS, LOGS and VIEWS are set.
@@ -17,7 +17,7 @@ HOLD_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,4_cts 5_rou
 # flow's own extraction of a base run's final database.
 HOLD_SPEF ?= $(if $(filter $(FINAL)/6_final.odb,$(HOLD_ODB)),$(FINAL_RC)/typical.spef,$(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(dir $(HOLD_ODB))6_final.spef)))
 
-.PHONY: scan-shift reset-xcheck hold-share tt-hold project-checks
+.PHONY: scan-shift state-dump reset-xcheck hold-share tt-hold project-checks
 
 # ----------------------------------------------------------------------------
 # Scan shift through the scan-inserted netlist
@@ -27,6 +27,15 @@ scan-shift:
 	python3 scripts/scan_shift.py --odb $(SCAN_ODB) --chains $(RESULTS)/scan_chains.txt \
 	  --out $(CHECKS)/scan_shift > $(CHECKS)/scan_shift.txt 2>&1; \
 	  status=$$?; cat $(CHECKS)/scan_shift.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# State dump through the chains, decoded with the chain file
+# ----------------------------------------------------------------------------
+state-dump:
+	@mkdir -p $(CHECKS)
+	python3 scripts/state_dump.py --odb $(SCAN_ODB) --chains $(RESULTS)/scan_chains.txt \
+	  --out $(CHECKS)/state_dump > $(CHECKS)/state_dump.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/state_dump.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
@@ -63,7 +72,7 @@ tt-hold: views $(filter $(FINAL_RC)/%,$(HOLD_SPEF))
 # ----------------------------------------------------------------------------
 project-checks:
 	status=0; \
-	for check in scan-shift reset-xcheck hold-share tt-hold; do \
+	for check in scan-shift state-dump reset-xcheck hold-share tt-hold; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	exit $$status

@@ -103,15 +103,19 @@ def check_chain_file(chains):
 # Netlist
 # ============================================================================
 
-def write_netlist(odb, work):
+def write_netlist(odb, work, timeout=None):
     netlist = os.path.join(work, "scan_netlist.v")
     pins = os.path.join(work, "scan_pins.txt")
     env = dict(os.environ, SCAN_ODB=odb, SCAN_NETLIST=netlist, SCAN_PINS=pins)
     log_path = os.path.join(work, "write_netlist.log")
     with open(log_path, "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-exit",
-                                 os.path.join(ROOT, "scripts", "scan_shift.tcl")],
-                                env=env, stdout=log, stderr=subprocess.STDOUT, check=False)
+        try:
+            result = subprocess.run(["openroad", "-no_init", "-exit",
+                                     os.path.join(ROOT, "scripts", "scan_shift.tcl")],
+                                    env=env, stdout=log, stderr=subprocess.STDOUT, check=False,
+                                    timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"openroad did not write the netlist within {timeout:.0f} s")
     if result.returncode != 0 or not os.path.exists(netlist):
         raise Failure(f"openroad could not write the netlist, see {log_path}")
     return netlist, pins
@@ -310,10 +314,13 @@ def sram_models(work):
     return paths
 
 
-def compile_bench(work, netlist, timeout):
-    binary = os.path.join(work, "scan_tb.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", "scan_tb",
-               "-o", binary, os.path.join(ROOT, "tests", "scan", "scan_tb.sv"), netlist,
+def compile_bench(work, netlist, timeout, top="scan_tb", bench=None, include=None):
+    """A bench around the netlist with the kit models, compiled by Icarus."""
+    bench = bench or os.path.join(ROOT, "tests", "scan", "scan_tb.sv")
+    binary = os.path.join(work, f"{top}.vvp")
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1", "-s", top,
+               *([f"-I{include}"] if include else []),
+               "-o", binary, bench, netlist,
                *sram_models(work),
                os.path.join(CELL_MODELS, "primitives.v"),
                os.path.join(CELL_MODELS, "sky130_fd_sc_hd.v")]

@@ -148,10 +148,10 @@ or rewritten as constant, so those registers were written out of the RTL
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/`, `tests/cases/` | self-checking testbench, Python reference model, generated cases and their generator |
-| `tests/scan/`, `tests/xcheck/` | benches of the scan shift simulation and the four-state reset check |
+| `tests/scan/`, `tests/dump/`, `tests/xcheck/` | benches of the scan shift simulation, the state dump and the four-state reset check |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | ORFS configuration and the project's Tcl hooks: floorplan, pins, macros, grid, scan, clock legs and roots, repair |
-| `scripts/` | run-time SRAM views, floorplan check, clock insertion and skew, scan shift, reset check, hold share, pictures |
+| `scripts/` | run-time SRAM views, floorplan check, clock insertion and skew, scan shift, state dump, reset check, hold share, pictures |
 | `signoff/` | sign-off configuration and the locked limits (the pending list is empty and removed) |
 
 ## Tools
@@ -171,7 +171,7 @@ Python 3, with the sky130A PDK in `/opt/pdk`.
 | `make eco` | the post-route repair of the routed block in two rounds, as flow variant `eco`, which sign-off judges |
 | `make handoff` | the hand-off views of the eco layout: GDS, LEF, netlist, SPEF and Liberty in both modes for each corner, SDC for both modes |
 | `make signoff` | the flow to GDS, the post-route repair, the project's own checks and the whole `signoff` run |
-| `make project-checks` | scan shift simulation, four-state reset check, hold-buffer share and tt hold report |
+| `make project-checks` | scan shift simulation, state dump through the chains, four-state reset check, hold-buffer share and tt hold report |
 | `make check-floorplan`, `make clock-insertion` | the floorplan and scan targets, and insertion delay and skew at ss, tt and ff |
 
 `build/` may be a link to a folder elsewhere. After a checkout laid anew over
