@@ -27,6 +27,7 @@ r6       4c5e275  GDS, signoff +0.036    0         +0.056     0          0     3
 e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 e4       6a4a231  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 r7       95ce660  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r7.rst
+r8       f2a5e22  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r8.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -54,3 +55,9 @@ repaired database equals e4's byte for byte.
 ``project_checks_bad_input.rst`` records run b1, which gave each of the
 project's own checks a bad input on r7's build at commit ce89452. It ran no
 flow stage and has no row above.
+
+r8 is the flow with the outline fixed at RTL freeze, on a clean clone of
+f2a5e22; its layout equals r7's, and its sign-off ran at the release bars
+at commit 3690b54 with the IR analysis fed at the met5 strap ends.
+``collision_checks.rst`` records mutant run m1 on the RTL of 1a54405, which
+ran no flow stage and has no row above.
