@@ -19,6 +19,7 @@ FINAL        := $(WORK_HOME)/results/sky130hd/otisco_cag/eco
 FINAL_LOGS   := $(WORK_HOME)/logs/sky130hd/otisco_cag/eco
 # The kit's corner extraction of the final database (flow/eco_extract.tcl)
 FINAL_RC     := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco/final_rc
+HANDOFF      := $(CURDIR)/build/handoff
 
 export PDK_ROOT FLOW_HOME
 export TMPDIR := /tmp
@@ -113,19 +114,42 @@ include scripts/eco.mk
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_SDCS    := $(HANDOFF)/otisco_cag_func.sdc $(HANDOFF)/otisco_cag_shift.sdc
+HANDOFF_REPORTS := $(HANDOFF)/hold_share.txt $(HANDOFF)/hold_tt_func.txt $(HANDOFF)/hold_tt_shift.txt
 
-.PHONY: handoff
+.PHONY: handoff handoff-views handoff-sdc handoff-reports
 
-handoff: eco
-	@mkdir -p $(HANDOFF)
+handoff: handoff-views
+	$(MAKE) --no-print-directory handoff-sdc handoff-reports
+
+handoff-views: eco
+	@mkdir -p $(HANDOFF)/logs
 	cp $(FINAL)/6_final.gds $(HANDOFF)/otisco_cag.gds
-	cp constraints/func.sdc constraints/shift.sdc $(RESULTS)/scan_chains.txt $(HANDOFF)/
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF)/
 	for corner in ss tt ff; do for mode in func shift; do \
 	  HANDOFF_ODB=$(FINAL)/6_final.odb HANDOFF_OUT=$(HANDOFF) HANDOFF_CORNER=$$corner \
 	  HANDOFF_MODE=$$mode HANDOFF_VIEWS=$(VIEWS) openroad -no_init -exit scripts/handoff.tcl \
-	    > $(HANDOFF)/handoff_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    > $(HANDOFF)/logs/handoff_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
+
+# Self-contained constraints, written again whenever their source changes
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF)/otisco_cag_%.sdc: constraints/%.sdc scripts/handoff_sdc.tcl /opt/signoff/sdc.tcl \
+                             $(HANDOFF)/otisco_cag.v $(HANDOFF)/otisco_cag_ss.spef | views
+	@mkdir -p $(HANDOFF)/logs
+	HANDOFF_OUT=$(HANDOFF) HANDOFF_MODE=$* HANDOFF_VIEWS=$(VIEWS) \
+	  openroad -no_init -exit scripts/handoff_sdc.tcl > $(HANDOFF)/logs/handoff_sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/logs/handoff_sdc_$*.log; exit 1; }
+
+# The hold reports are copied only once their check has passed. Each is
+# made again only when it is missing or older than its inputs, so that
+# make signoff, which runs the checks first, runs none of them twice.
+handoff-reports: $(HANDOFF_REPORTS)
+
+$(HANDOFF)/%.txt: $(CHECKS)/%.txt
+	@tail -n 1 $< | grep -q '^PASS ' || { echo "FAIL $<: the check did not pass"; exit 1; }
+	cp $< $@
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -143,8 +167,13 @@ ir-feeds: eco
 	  || { cat build/checks/ir_feeds.log; exit 1; }
 	grep straps build/checks/ir_feeds.log
 
-signoff: eco handoff check-floorplan clock-insertion ir-feeds
-	$(MAKE) --no-print-directory -k project-checks signoff-run
+# The hand-off SDCs are read back against the figures of this sign-off
+# run, so that check comes after it.
+signoff: eco handoff-views check-floorplan clock-insertion ir-feeds
+	status=0; \
+	$(MAKE) --no-print-directory -k handoff-sdc project-checks signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k handoff-reports handoff-timing || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF)

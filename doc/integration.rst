@@ -267,40 +267,181 @@ Total                                              3 %     54 mV
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below from the routed database after the
-post-route repair, each timing view in a session of its own corner and mode.
-The views committed in the repository come from the layout of the
-current flow, which gave SIGNOFF PASS in run r7. Timing views
-that involve the SRAMs at ss and ff rest on the SRAMs' typical-only Liberty
-view and are estimates.
+``make handoff`` builds the folder ``build/handoff`` from the routed database
+after the post-route repair. Each timing view is written in an OpenROAD
+session of its own corner and mode, and each SDC in a session of its own mode
+on the hand-off netlist and its ss parasitics. The Liberty views and the
+abstract committed in ``views/`` come from the layout of run r7, which gave
+SIGNOFF PASS, and sign-off holds the ones just built equal to them.
+
+8.1 Files
+---------
+
+The folder holds the files listed below, each with the command that writes it
+and the run whose layout it comes from. SRAM timing rests on the kit's
+typical-only Liberty view, so every figure of a path through an SRAM at ss or
+ff is an estimate, and the table marks the files where that applies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 46 18 10
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+     - Command
+     - Run
+   * - ``otisco_cag.gds``
      - the block's layout with the SRAM macros
-   * - LEF
+     - ``make handoff``
+     - r8
+   * - ``otisco_cag.lef``
      - the abstract, with signal pins on met2 and met3 and supply pins on met5
-   * - Liberty, one per corner and mode
-     - the block's timing at ss (1.60 V, 100 C), tt (1.80 V, 25 C) and ff
-       (1.95 V, -40 C), with its clock latencies: ``otisco_cag_CORNER.lib``
-       in ``func`` and ``otisco_cag_shift_CORNER.lib`` in ``shift``, whose
-       ``shift_clk`` arcs time the scan ports. The models are written
-       without the constraints' driving cell on the inputs, so that no arc
-       holds the delay of a driver that the chip supplies itself.
-   * - Netlist
-     - the scan-inserted netlist, with the chain definition file
-   * - SPEF, one per corner
-     - the extracted parasitics, with the kit's calibre rules of the corner
+     - ``make handoff``
+     - r7
+   * - ``otisco_cag_ss.lib``, ``_tt``, ``_ff``
+     - the timing model of ``func`` at ss (1.60 V, 100 C), tt (1.80 V, 25 C)
+       and ff (1.95 V, -40 C), with its clock latencies. Arcs through an
+       SRAM are estimates at ss and ff.
+     - ``make handoff``
+     - r7
+   * - ``otisco_cag_shift_ss.lib``, ``_tt``, ``_ff``
+     - the timing model of ``shift`` at the same corners, whose ``shift_clk``
+       arcs time the scan ports. Arcs through an SRAM are estimates at ss and
+       ff.
+     - ``make handoff``
+     - r7
+   * - ``otisco_cag.v``
+     - the scan-inserted netlist
+     - ``make handoff``
+     - r8
+   * - ``scan_chains.txt``
+     - the order and length of the eight scan chains
+     - ``make handoff``
+     - r8
+   * - ``otisco_cag_ss.spef``, ``_tt``, ``_ff``
+     - the parasitics, extracted with the kit's calibre rules of the corner
        (maximum RC at ss, nominal at tt, minimum at ff) and its nominal cut
        resistances
-   * - SDC, one per mode
-     - the constraints of ``func`` and ``shift``
+     - ``make handoff``
+     - r8
+   * - ``otisco_cag_func.sdc``, ``otisco_cag_shift.sdc``
+     - the constraints of each mode, which need no other file (section 8.2)
+     - ``make handoff``
+     - r8
+   * - ``hold_share.txt``
+     - the hold-repair buffer share over all modes and corners
+     - ``make project-checks``
+     - r8
+   * - ``hold_tt_func.txt``, ``hold_tt_shift.txt``
+     - hold at tt in each mode, with the worst paths
+     - ``make project-checks``
+     - r8
+   * - ``logs/``
+     - the log of each session
+     - ``make handoff``
+     - r8
 
-The hold-repair buffer share over all modes and corners and the tt hold reports
-are delivered with the views. ``make project-checks`` writes them to
-``build/checks/`` as ``hold_share.txt``, ``hold_tt_func.txt`` and
-``hold_tt_shift.txt``.
+The Liberty models are written without the constraints' driving cell on the
+inputs, so that no arc holds the delay of a driver that the chip supplies
+itself. ``make handoff`` copies the three reports from ``build/checks/`` and
+runs their checks only where a report is missing or older than the database or
+the scripts, so ``make signoff``, which runs the project checks first, runs
+none of them twice. A report whose check did not pass is not copied, and the
+hand-off stops.
+
+8.2 Constraints
+---------------
+
+The SDCs in ``constraints/`` are the ones that sign-off reads. They take the
+reference of each port delay from ``at_mean_arrival``, a procedure in the
+sign-off tool's installation (``/opt/signoff/sdc.tcl``), which the chip team
+does not have. ``scripts/handoff_sdc.tcl`` reads each of them statement by
+statement on the hand-off netlist and writes out every SDC command as the timer
+took it, with each name and number resolved: clocks, uncertainty, propagated
+clocks, case analysis, drivers and loads, port delays with their reference
+pins, crossings, the bounds on the reset and scan ports, derates and the
+design's transition limit. The comments of the source stay in place, so each
+exception keeps its reason above it, and the header names the script. ``make
+handoff`` writes the files again whenever ``constraints/`` or the sign-off
+procedures change, and the files in ``constraints/`` stay as sign-off reads
+them.
+
+Sign-off times in on-chip-variation mode, which each written SDC sets with
+``set_operating_conditions``. It adds no derate to those of the SDC, which are
+5 % early and late on every cell and net delay and 10 % on the SRAMs' own
+delays. It also times recovery, removal and clock-gating checks, which OpenSTA
+does by default and another timer may have to be told.
+
+Each port delay counts from the clock pin of one register (``-reference_pin``)
+and not from the clock port. ``at_mean_arrival`` takes the register nearest the
+clock's mean arrival, and the SDC is written in a session that loads the ss
+corner alone, so the pins are exactly the ones that sign-off's own ss session
+uses.
+These pins hold the clock's mean arrival at every corner, for two reasons. A
+timer counts each delay from the pin's own arrival at whatever corner it times,
+so the budget follows the tree at tt and ff, where a latency typed in as a
+number would be wrong by the whole change in insertion (1.55 ns for ``ras_clk``
+between ss and ff). And every register's tree delay scales alike from corner to
+corner, so the register nearest the mean at ss stays near it at tt and ff. The
+pins of run r8 and their distances from the mean arrivals of section 2, taken
+from sign-off's session of each corner, are listed below. Each SDC repeats its
+pin in a comment above its first delay.
+
+=========== ============================================ =====================
+Clock       Reference pin                                Distance, ss/tt/ff
+=========== ============================================ =====================
+pix_clk     ``u_gate/active_table[216]$_DFF_PN1_/CLK``   0.0 / 1.4 / 1.0 ps
+ras_clk     ``u_raster/cleared[2]$_DFFE_PN0P_/CLK``      0.1 / 11.3 / 15.8 ps
+pclk        ``u_regs/pix_count[2]$_DFF_PN0_/CLK``        6.8 / 2.8 / 3.6 ps
+shift_clk   ``u_gate/active_table[166]$_DFF_PN1_/CLK``   0.0 / 6.7 / 7.5 ps
+=========== ============================================ =====================
+
+Sign-off picks the register nearest the mean at each corner in that corner's
+own session, so at tt and ff it counts from other pins. Read back at tt and ff
+with the hand-off SDCs, run r8 gave sign-off's setup and ``func`` hold figures
+to within 0.03 ps. ``shift`` hold, where a port path binds, came out 6.3 ps
+lower at tt (0.122 against 0.128 ns) and 7.2 ps lower at ff (0.049 against
+0.056 ns), so there the hand-off SDCs were the more cautious.
+
+8.3 Read-back check
+-------------------
+
+``make handoff-timing`` reads each hand-off SDC in a fresh OpenSTA session with
+the hand-off netlist, the ss SPEF, the kit's ss Liberty and the SRAM views. It
+compares the worst setup and hold slack with sign-off's figures
+``setup_slack_MODE_ss_100C_1v60_ns`` and ``hold_slack_MODE_ss_100C_1v60_ns`` in
+``build/signoff/otisco_cag/report.json``, and the constraints as the timer holds
+them (``write_sdc``) with the ones that sign-off's ss session of the mode held,
+which sign-off writes to ``timing/MODE/ss_100C_1v60/effective.sdc`` beside the
+report. ``make signoff`` therefore runs it after the sign-off run. The check
+fails in each of the following cases:
+
+- The report or sign-off's constraints are missing, or the report is older
+  than the database.
+- An SDC is older than its source in ``constraints/``, or still calls the
+  sign-off procedures.
+- An SDC reads with a warning, or ``check_setup`` reports a problem.
+- An endpoint is unconstrained. One that a path delay bounds counts as
+  constrained, as in the floorplan check.
+- A constraint is missing or added against sign-off's, even off the worst path.
+- A worst slack differs from sign-off's by more than 1 ps.
+
+The tolerance follows from what the two sessions share. Sign-off extracts with
+the kit's calibre rules and nominal cut resistances, as ``make handoff`` does,
+and in run r8 its ss SPEF equalled the hand-off one line for line below the
+header. The reference pins are sign-off's own at ss, and sign-off adds no
+derate to the SDC's. What is left is the order of the timer's sums and the
+report's rounding to 1 fs. The tolerance of 1 ps lies well above both and well
+below the finest time step of the constraints (10 ps in a port delay or an
+uncertainty), so a changed number on the worst path shows.
+
+The figures of run r8 are listed below. The ``func`` setup figure is on a path
+to the chip select of a feature SRAM and therefore an estimate.
+
+======= ========================= ========================= ============ ==============
+Mode    Setup, hand-off and       Hold, hand-off and        Constraints  Unconstrained
+        sign-off (ns)             sign-off (ns)             differing    endpoints
+======= ========================= ========================= ============ ==============
+func    +0.171628 / +0.171628     +0.328255 / +0.328255     0 of 772     0
+shift   +19.493822 / +19.493822   +0.311388 / +0.311388     0 of 801     0
+======= ========================= ========================= ============ ==============

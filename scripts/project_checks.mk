@@ -1,8 +1,8 @@
 # ============================================================================
-# project_checks.mk : scan shift, state dump, reset X and hold
+# project_checks.mk : scan, state dump, reset X, hold, hand-off SDCs
 # ============================================================================
 
-# Included by the top Makefile after RESULTS, LOGS and VIEWS are set.
+# Included by the top Makefile after RESULTS, LOGS, VIEWS and HANDOFF are set.
 CHECKS := $(CURDIR)/build/checks
 
 # The latest stage that exists, so that the checks follow the flow as it
@@ -17,7 +17,7 @@ HOLD_ODB  ?= $(or $(wildcard $(FINAL)/6_final.odb),$(call latest_odb,4_cts 5_rou
 # flow's own extraction of a base run's final database.
 HOLD_SPEF ?= $(if $(filter $(FINAL)/6_final.odb,$(HOLD_ODB)),$(FINAL_RC)/typical.spef,$(if $(filter %/6_final.odb,$(HOLD_ODB)),$(wildcard $(dir $(HOLD_ODB))6_final.spef)))
 
-.PHONY: scan-shift state-dump reset-xcheck hold-share tt-hold project-checks
+.PHONY: scan-shift state-dump reset-xcheck hold-share tt-hold project-checks handoff-timing
 
 # ----------------------------------------------------------------------------
 # Scan shift through the scan-inserted netlist
@@ -66,6 +66,28 @@ tt-hold: views $(filter $(FINAL_RC)/%,$(HOLD_SPEF))
 	  echo "$$mode: $$(tail -n 1 $(CHECKS)/hold_tt_$$mode.txt)"; \
 	done; \
 	exit $$status
+
+# Report files for the hand-off folder, made only when missing or out of date
+$(CHECKS)/hold_share.txt: $(HOLD_ODB) scripts/hold_share.py scripts/hold_share.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) hold-share
+
+$(CHECKS)/hold_tt_func.txt $(CHECKS)/hold_tt_shift.txt &: $(HOLD_ODB) $(filter $(FINAL_RC)/%,$(HOLD_SPEF)) \
+    constraints/func.sdc constraints/shift.sdc scripts/hold_report.tcl
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) tt-hold
+
+# ----------------------------------------------------------------------------
+# Hand-off SDCs read back against sign-off
+# ----------------------------------------------------------------------------
+# Compares with the figures of the last sign-off run, so it is not one of
+# the project checks that make signoff runs ahead of it.
+SIGNOFF_REPORT := $(CURDIR)/build/signoff/otisco_cag/report.json
+
+handoff-timing: views
+	@mkdir -p $(CHECKS)
+	python3 scripts/handoff_timing.py --handoff $(HANDOFF) --report $(SIGNOFF_REPORT) \
+	  --odb $(FINAL)/6_final.odb --views $(VIEWS) --out $(CHECKS)/handoff_timing \
+	  > $(CHECKS)/handoff_timing.txt 2>&1; \
+	  status=$$?; cat $(CHECKS)/handoff_timing.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # All of the above
