@@ -22,8 +22,7 @@ red.
 The figures below come from run r8 (`runs/signoff_r8.rst`): the flow on a
 clean clone of commit f2a5e22 with the outline fixed at RTL freeze, whose
 layout equals r7's, and then at commit 3690b54 the project's checks and
-`signoff run --release`, which gave SIGNOFF PASS with 32 checks. The README's
-text is of the commit that carries it. SRAM timing rests on
+`signoff run --release`, which gave SIGNOFF PASS with 32 checks. SRAM timing rests on
 the kit's typical-only Liberty, so every figure on a path through an SRAM is an
 estimate. Insertion and skew are read with the kit's extraction of each corner,
 without the 5% OCV derates of setup and hold analysis.
@@ -52,6 +51,7 @@ without the 5% OCV derates of setup and hold analysis.
 | DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | met |
 | Scan chains flushed | all eight | all eight, also with resets asserted | met |
 | State dump through the chains | every flop decoded | 3 stop points, 5,786 flops each, all decoded and equal; SRAM contents kept | met |
+| Hand-off SDCs read back at ss | sign-off's slack within 1 ps, no unconstrained endpoint | equal to sign-off in both modes, 0 unconstrained | met |
 | Bench, coverage, gate-level | pass | pass, coverage 99.8% of lines and 99.7% of branches | met |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (26 of 30 in run m1) | met |
 
@@ -65,8 +65,11 @@ the chip can join them. SRAM read-write collisions and the mask ring rule
 are RTL assertions that fail the bench, and the state dump through the scan
 chains is simulated and decoded on the routed netlist at three stop points.
 
-Not yet done: the hand-off SDCs that stand alone, the hand-off folder with
-every view, and release 1.0 with its clean-checkout run.
+`make handoff` builds one folder with every view that chip integration
+receives, including an SDC for each mode that needs no other file, and
+`make handoff-timing` reads those SDCs back in a fresh timer session against
+sign-off's slack (func +0.172/+0.328 ns, shift +19.494/+0.311 ns setup/hold
+at ss, equal to sign-off, no unconstrained endpoint).
 
 Open items and weaknesses that fail no check:
 
@@ -83,6 +86,8 @@ Open items and weaknesses that fail no check:
   31 needs 65,536 rows, far beyond the bench's time. 6 moves a counter
   snapshot by one cycle, which the specification does not fix.
   `runs/collision_checks.rst` and `runs/history.rst` give the details.
+- Release 1.0 is the clean-checkout run of the commit that brings this
+  README; its record follows in `runs/` once the run has ended.
 - The bench's 12 runs, the most that sign-off takes, take about 55 s
   together, where sign-off advises under 40 s.
 
