@@ -86,6 +86,16 @@ Open items and weaknesses that fail no check:
   31 needs 65,536 rows, far beyond the bench's time. 6 moves a counter
   snapshot by one cycle, which the specification does not fix.
   `runs/collision_checks.rst` and `runs/history.rst` give the details.
+- The hand-off SDCs are read back against sign-off at ss only. At tt and ff
+  their `shift` hold is 6.3 and 7.2 ps below sign-off's, since sign-off picks
+  its reference registers at each corner anew (`runs/handoff_sdc.rst`).
+- A state dump does not hold SRAM read data that a macro presented but the
+  block had not captured when the clocks stopped, and the SRAM model drives
+  its outputs unknown while shifting. A restart from a dump passed at the
+  three stop points, but rests on that (integration notes, section 4.2).
+- `read_write_apart` has no reset term. The RTL bench starts from zeros, so
+  it holds there; a bench from random start values could see it fire before
+  reset acts.
 - Release 1.0 is the clean-checkout run of the commit that brings this
   README; its record follows in `runs/` once the run has ended.
 - The bench's 12 runs, the most that sign-off takes, take about 55 s
