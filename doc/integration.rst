@@ -274,6 +274,11 @@ on the hand-off netlist and its ss parasitics. The Liberty views and the
 abstract committed in ``views/`` come from the layout of run r7, which gave
 SIGNOFF PASS, and sign-off holds the ones just built equal to them.
 
+Release 1.0 is commit 8a40740. Its hand-off folder was built by run rel1, one
+``make signoff`` on a clean clone of that commit, whose databases equal those
+of run r8 byte for byte and whose views equal r7's, so the runs named below
+give the same files.
+
 8.1 Files
 ---------
 

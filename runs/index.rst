@@ -28,6 +28,7 @@ e3       4c5e275  GDS, signoff +0.172    0         +0.056     0          0     3
 e4       6a4a231  GDS, signoff +0.172    0         +0.056     0          0     393,869    input_buffers_e3.rst
 r7       95ce660  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r7.rst
 r8       f2a5e22  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r8.rst
+rel1     8a40740  GDS, signoff +0.172    0         +0.056     0          0     393,869    release_1.0.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -61,3 +62,7 @@ f2a5e22; its layout equals r7's, and its sign-off ran at the release bars
 at commit 3690b54 with the IR analysis fed at the met5 strap ends.
 ``collision_checks.rst`` records mutant run m1 on the RTL of 1a54405, which
 ran no flow stage and has no row above.
+
+rel1 is release 1.0: one unbroken ``make signoff`` on a clean clone of
+8a40740, whose databases equal r8's byte for byte, followed by
+``signoff run --release``.

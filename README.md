@@ -19,10 +19,14 @@ red.
 
 ## Results
 
-The figures below come from run r8 (`runs/signoff_r8.rst`): the flow on a
-clean clone of commit f2a5e22 with the outline fixed at RTL freeze, whose
-layout equals r7's, and then at commit 3690b54 the project's checks and
-`signoff run --release`, which gave SIGNOFF PASS with 32 checks. SRAM timing rests on
+Release 1.0 is commit 8a40740. The figures below come from its run rel1
+(`runs/release_1.0.rst`): one unbroken `make signoff` on a clean clone of
+8a40740 with an empty `build/`, which gave SIGNOFF PASS with 32 checks and
+passed the read-back of the hand-off SDCs, then `signoff run --release`,
+which gave SIGNOFF PASS with 32 checks, lock, goals and record among them.
+`.ci/run` on a clean clone of 8a40740 gave 8 passed, 0 failed. rel1's
+databases equal those of run r8 (`runs/signoff_r8.rst`), which fixed the
+outline and first fed the IR analysis at the strap ends. SRAM timing rests on
 the kit's typical-only Liberty, so every figure on a path through an SRAM is an
 estimate. Insertion and skew are read with the kit's extraction of each corner,
 without the 5% OCV derates of setup and hold analysis.
@@ -53,11 +57,11 @@ without the 5% OCV derates of setup and hold analysis.
 | State dump through the chains | every flop decoded | 3 stop points, 5,786 flops each, all decoded and equal; SRAM contents kept | met |
 | Hand-off SDCs read back at ss | sign-off's slack within 1 ps, no unconstrained endpoint | equal to sign-off in both modes, 0 unconstrained | met |
 | Bench, coverage, gate-level | pass | pass, coverage 99.8% of lines and 99.7% of branches | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 17 of 20 (26 of 30 in run m1) | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (27 of 30 where sign-off set 23 aside, in r8 and CI) | met |
 
 ## Closed and open
 
-The block is signed off at the release bars on r8's layout. The outline is
+The block is signed off at the release bars, and release 1.0 is recorded. The outline is
 fixed in the flow at r7's figures and held by the floorplan check, which
 also holds the starting utilization within 0.5 point of 48%. The IR analysis
 feeds each supply only at the west and east ends of its met5 straps, where
@@ -77,7 +81,7 @@ Open items and weaknesses that fail no check:
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
   margin of 172 ps at ss, on a path to an SRAM's chip select, is an
   estimate, as are the SRAM arcs of the hand-off Liberty views at ss and ff.
-- Seven mutants survive, with no test that acts in a mutant run. 23 and 90
+- Seven mutants survive in rel1, with no test that acts in a mutant run. 23 and 90
   add SRAM reads that collide with a write; the RTL assertions
   `read_write_apart` and `mask_word_exclusive` fail every bench run in which
   such a collision occurs, but sign-off simulates mutants without
@@ -96,8 +100,6 @@ Open items and weaknesses that fail no check:
 - `read_write_apart` has no reset term. The RTL bench starts from zeros, so
   it holds there; a bench from random start values could see it fire before
   reset acts.
-- Release 1.0 is the clean-checkout run of the commit that brings this
-  README; its record follows in `runs/` once the run has ended.
 - The bench's 12 runs, the most that sign-off takes, take about 55 s
   together, where sign-off advises under 40 s.
 
