@@ -17,6 +17,7 @@ module cag_commit_dest
 
   // staging registers, held while the request is up
   input  logic                  stage_enable,
+  input  logic                  stage_start,
   input  logic [Y_BITS-1:0]     stage_swath_rows,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [TABLE_BITS-1:0] stage_table,
@@ -85,7 +86,7 @@ module cag_commit_dest
     if (!rst_n) begin
       cfg_start <= 1'b0;
     end else begin
-      cfg_start <= take & stage_enable;
+      cfg_start <= take & stage_start;
     end
   end
 

@@ -44,21 +44,20 @@ module cag_event_counters
   logic take;
   logic snap_clk;
 
+  // The handshake is not reset with the domain, so a short reset can never
+  // load a new bank while the APB side still captures the old one. During a
+  // reset the bank takes the cleared counts.
   cag_sync #(.WIDTH(1)) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (snap_req),
     .q     (request)
   );
 
   assign take = request & ~snap_ack;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_ack <= 1'b0;
-    end else begin
-      snap_ack <= request;
-    end
+  always_ff @(posedge clk) begin
+    snap_ack <= request;
   end
 
   // Held bank, read by the APB side only while the acknowledge is up

@@ -7,6 +7,7 @@ module cag_feature
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
 
   // labeled beat at the union stage
@@ -670,17 +671,17 @@ module cag_feature
   end
 
 `ifndef SYNTHESIS
-  left_right_only_at_row_end: assert property (@(posedge clk) disable iff (!rst_n)
+  left_right_only_at_row_end: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !port0_read || fold4.x == 9'd511);
-  deferred_one_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  deferred_one_cycle: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(port0_read && deferred_valid));
-  feature_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  feature_ports_apart: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(read_enable && write_enable && read_addr == write_root));
-  left_record_found: assert property (@(posedge clk) disable iff (!rst_n)
+  left_record_found: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(valid6 && fold6.left_need && !fold6.left_read) || left_forward[64]);
-  right_record_found: assert property (@(posedge clk) disable iff (!rst_n)
+  right_record_found: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(valid6 && fold6.right_need && !right_read6) || right_forward[64]);
-  closed_record_found: assert property (@(posedge clk) disable iff (!rst_n)
+  closed_record_found: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(close_valid4 && !close_read4) || close_in_acc || close_forward[64]);
 `endif
 

@@ -7,6 +7,7 @@ module cag_gate
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
 
   // pixel stream
@@ -49,6 +50,7 @@ module cag_gate
   output logic                  lb_row_last,
   output logic                  lb_swath_first,
   output logic                  lb_swath_last,
+  output logic                  lb_swath_cut,
 
   // events
   output logic                  ev_underrun,
@@ -197,38 +199,45 @@ module cag_gate
 
   logic start_now;
   logic peer_lost;
+  logic peer_was_alive;
+  logic peer_gone;
   logic marker_bad;
   logic fault_now;
   logic stop_now;
   logic live;
 
-  assign start_now  = armed && row_start && beat_user[1] && peer_run;
+  // An armed end also stops on a fall of the peer's alive level, while a
+  // level that was low when it was armed may rise, as after power-up.
+  assign peer_gone  = peer_was_alive && !peer_alive;
+  assign start_now  = armed && !peer_gone && row_start && beat_user[1] && peer_run;
   assign marker_bad = running && row_start && (beat_user[1] != row_is_last);
-  assign fault_now  = running && (peer_lost || marker_bad);
+  assign fault_now  = (running && (peer_lost || marker_bad)) || (armed && peer_gone);
   assign stop_now   = running && (fault_now || !cfg_enable);
   assign live       = (running && !stop_now) || start_now;
   assign own_run    = running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running      <= 1'b0;
-      armed        <= 1'b0;
-      own_fault    <= 1'b0;
-      peer_lost    <= 1'b0;
-      ev_ring_stop <= 1'b0;
+      running        <= 1'b0;
+      armed          <= 1'b0;
+      own_fault      <= 1'b0;
+      peer_lost      <= 1'b0;
+      peer_was_alive <= 1'b0;
+      ev_ring_stop   <= 1'b0;
     end else begin
-      peer_lost    <= running && (!peer_alive || peer_fault || complete_jump);
-      running      <= live;
-      ev_ring_stop <= fault_now;
-      if (start_now || !cfg_enable) begin
+      peer_lost      <= running && (!peer_alive || peer_fault || complete_jump);
+      peer_was_alive <= peer_alive;
+      running        <= live;
+      ev_ring_stop   <= fault_now;
+      if (start_now || !cfg_enable || fault_now) begin
         armed <= 1'b0;
       end else if (cfg_start && !running) begin
         armed <= 1'b1;
       end
-      if (cfg_start && !running) begin
-        own_fault <= 1'b0;
-      end else if (fault_now) begin
+      if (fault_now) begin
         own_fault <= 1'b1;
+      end else if (cfg_start && !running) begin
+        own_fault <= 1'b0;
       end
     end
   end
@@ -367,14 +376,20 @@ module cag_gate
   logic [3:0]  stage_row_last;
   logic [3:0]  stage_swath_first;
   logic [3:0]  stage_swath_last;
+  logic [3:0]  stage_swath_cut;
   logic [2:0][2:0] stage_nibble;
   logic [15:0] stage_data [4];
   logic [3:0]  code;
   logic        swath_first_now;
   logic        swath_last_now;
+  logic        swath_cut_now;
 
   assign swath_first_now = row_start && live && (row_y_next == '0);
   assign swath_last_now  = row_end && deliver && (row_is_last || !live);
+
+  // A stop between rows ends an open swath at once, since no row may follow
+  // to carry its end.
+  assign swath_cut_now   = stop_now && !beat_framed && beat_first && deliver_row && !row_is_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -385,6 +400,7 @@ module cag_gate
       stage_row_last    <= '0;
       stage_swath_first <= '0;
       stage_swath_last  <= '0;
+      stage_swath_cut   <= '0;
       code              <= '0;
     end else begin
       stage_valid       <= {stage_valid[2:0],       beat_framed && deliver};
@@ -394,6 +410,7 @@ module cag_gate
       stage_row_last    <= {stage_row_last[2:0],    row_end};
       stage_swath_first <= {stage_swath_first[2:0], swath_first_now};
       stage_swath_last  <= {stage_swath_last[2:0],  swath_last_now};
+      stage_swath_cut   <= {stage_swath_cut[2:0],   swath_cut_now};
       code              <= mask_rd_data[4*stage_nibble[2] +: 4] & {4{stage_care[2]}};
     end
   end
@@ -483,6 +500,7 @@ module cag_gate
       lb_row_last    <= 1'b0;
       lb_swath_first <= 1'b0;
       lb_swath_last  <= 1'b0;
+      lb_swath_cut   <= 1'b0;
     end else begin
       lb_valid       <= stage_valid[3];
       lb_defect      <= defect & {2{stage_valid[3]}};
@@ -492,6 +510,7 @@ module cag_gate
       lb_row_last    <= stage_valid[3] && stage_row_last[3];
       lb_swath_first <= stage_valid[3] && stage_swath_first[3];
       lb_swath_last  <= stage_valid[3] && stage_swath_last[3];
+      lb_swath_cut   <= stage_swath_cut[3];
       if (stage_valid[3]) begin
         lb_x <= stage_row_first[3] ? 9'd0 : lb_x + 1'b1;
       end
@@ -505,18 +524,18 @@ module cag_gate
   // Checks
   // ==========================================================================
 
-  release_gray_step: assert property (@(posedge clk) disable iff (!own_alive)
+  release_gray_step: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     $countones(release_gray ^ $past(release_gray)) <= 1);
 
-  read_only_complete: assert property (@(posedge clk) disable iff (!own_alive)
+  read_only_complete: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     !read_now || is_ahead(complete, beat_ring_row));
 
   // R is kept in six bits, so the row read must lie in the 32 rows from R
   // taken modulo 64. With the check above it lies in R to C-1.
-  read_not_released: assert property (@(posedge clk) disable iff (!own_alive)
+  read_not_released: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     !read_now || (PTR_BITS'(beat_ring_row[PTR_BITS-1:0] - release_count) < PTR_BITS'(RING_ROWS)));
 
-  start_released_zero: assert property (@(posedge clk) disable iff (!own_alive)
+  start_released_zero: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     !start_now || (release_count == '0));
 
 endmodule

@@ -21,6 +21,7 @@ module cag_labeler
   input  logic                  lb_row_last,
   input  logic                  lb_swath_first,
   input  logic                  lb_swath_last,
+  input  logic                  lb_swath_cut,
 
   // closed records to the FIFO
   output logic                  rec_valid,
@@ -56,6 +57,9 @@ module cag_labeler
   logic  valid1;
   logic  valid2;
   logic  valid3;
+  logic  cut1;
+  logic  cut2;
+  logic  cut3;
 
   always_comb begin
     in_beat.defect      = lb_defect;
@@ -75,10 +79,16 @@ module cag_labeler
       valid1 <= 1'b0;
       valid2 <= 1'b0;
       valid3 <= 1'b0;
+      cut1   <= 1'b0;
+      cut2   <= 1'b0;
+      cut3   <= 1'b0;
     end else begin
       valid1 <= lb_valid;
       valid2 <= valid1;
       valid3 <= valid2;
+      cut1   <= lb_swath_cut;
+      cut2   <= cut1;
+      cut3   <= cut2;
     end
   end
 
@@ -371,6 +381,7 @@ module cag_labeler
   cag_union_table u_union_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .look_first   (first_label),
     .look_last    (last_label),
     .root_first   (root_first),
@@ -385,6 +396,7 @@ module cag_labeler
     .mark_label   (label),
     .row_end      (valid3 & beat3.row_last),
     .swath_end    (valid3 & beat3.row_last & beat3.swath_last),
+    .swath_cut    (cut3),
     .close_valid  (close_valid),
     .close_label  (close_label),
     .close_take   (close_take)
@@ -442,6 +454,7 @@ module cag_labeler
   cag_feature u_feature (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .beat_valid   (labeled),
     .beat_defect  (beat3.defect),
@@ -508,9 +521,9 @@ module cag_labeler
 `ifndef SYNTHESIS
   // A running beat sees only the running defect above-left, so no beat joins
   // three defects.
-  one_union_per_beat: assert property (@(posedge clk) disable iff (!rst_n)
+  one_union_per_beat: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(continues && left3) || root_first == run_root);
-  label_row_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  label_row_ports_apart: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(row_read && row_write && row_read_addr == row_write_addr));
 `endif
 

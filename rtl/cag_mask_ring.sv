@@ -245,7 +245,7 @@ module cag_mask_ring
   // The port 0 signals are sampled on pix_clk here, as the macro model does.
   // Each macro's own selects are compared, so a read that the select logic
   // adds in another macro is seen too.
-  mask_word_exclusive: assert property (@(posedge pix_clk)
+  mask_word_exclusive: assert property (@(posedge pix_clk) disable iff (test_mode)
     !(|(pix_select & ras_select) && ras_we && (pix_addr[8:0] == ras_addr[8:0])));
 
 endmodule

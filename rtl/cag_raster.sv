@@ -7,6 +7,7 @@ module cag_raster
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  scan_en,
 
   // rectangle stream
@@ -118,16 +119,21 @@ module cag_raster
   logic                 wipe_done;
   logic                 start_now;
   logic                 peer_lost;
+  logic                 peer_was_alive;
+  logic                 peer_gone;
   logic                 fault_now;
   logic                 stop_now;
   logic                 running_next;
   logic                 clearing_next;
 
-  // The peer conditions are registered, so a stop comes one cycle late.
+  // The peer conditions are registered, so a stop comes one cycle late. A
+  // fall of the peer's alive level also ends a clear, while a level that was
+  // low at the start may rise, as after power-up.
   assign start_now = cfg_start && !running && !clearing;
   assign own_run   = running;
   assign wipe_done = clearing && (wipe_addr == '1);
-  assign fault_now = running && peer_lost;
+  assign peer_gone = peer_was_alive && !peer_alive;
+  assign fault_now = (running && peer_lost) || (clearing && peer_gone);
   assign stop_now  = running && (fault_now || !cfg_enable);
 
   always_comb begin
@@ -135,7 +141,7 @@ module cag_raster
     clearing_next = clearing;
     if (start_now) begin
       clearing_next = 1'b1;
-    end else if (clearing && !cfg_enable) begin
+    end else if (clearing && (!cfg_enable || fault_now)) begin
       clearing_next = 1'b0;
     end else if (wipe_done) begin
       clearing_next = 1'b0;
@@ -147,17 +153,19 @@ module cag_raster
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running      <= 1'b0;
-      clearing     <= 1'b0;
-      own_fault    <= 1'b0;
-      wipe_addr    <= '0;
-      peer_lost    <= 1'b0;
-      ev_ring_stop <= 1'b0;
+      running        <= 1'b0;
+      clearing       <= 1'b0;
+      own_fault      <= 1'b0;
+      wipe_addr      <= '0;
+      peer_lost      <= 1'b0;
+      peer_was_alive <= 1'b0;
+      ev_ring_stop   <= 1'b0;
     end else begin
-      peer_lost    <= running && (!peer_alive || peer_fault || release_jump);
-      running      <= running_next;
-      clearing     <= clearing_next;
-      ev_ring_stop <= fault_now;
+      peer_lost      <= running && (!peer_alive || peer_fault || release_jump);
+      peer_was_alive <= peer_alive;
+      running        <= running_next;
+      clearing       <= clearing_next;
+      ev_ring_stop   <= fault_now;
       if (start_now) begin
         own_fault <= 1'b0;
       end else if (fault_now) begin
@@ -592,16 +600,16 @@ module cag_raster
   // Checks
   // ==========================================================================
 
-  complete_gray_step: assert property (@(posedge clk) disable iff (!own_alive)
+  complete_gray_step: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     $countones(complete_gray ^ $past(complete_gray)) <= 1);
 
-  rectangle_not_complete: assert property (@(posedge clk) disable iff (!own_alive)
+  rectangle_not_complete: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     !accept_walk || !is_ahead(complete, hold_first_row));
 
   // The address holds a row modulo 32. Rows R to C-1 may be read by the gate,
   // so a write must not fall in any of their slots. The wipe at a start is
   // left out, because it clears every slot by design.
-  write_outside_read_rows: assert property (@(posedge clk) disable iff (!own_alive)
+  write_outside_read_rows: assert property (@(posedge clk) disable iff (!own_alive || test_mode)
     !(running && mask_en && mask_we)
     || !is_ahead(complete - released,
                  ROW_BITS'(5'({mask_addr[8:6], mask_addr[MASK_ADDR-1 -: 2]} - released[4:0]))));

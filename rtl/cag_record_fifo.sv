@@ -236,13 +236,13 @@ module cag_record_fifo
   assign m_rec_tlast = 1'b1;
 
 `ifndef SYNTHESIS
-  input_paced: assert property (@(posedge clk) disable iff (!rst_n)
+  input_paced: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(in_valid && write_high));
-  input_has_space: assert property (@(posedge clk) disable iff (!rst_n)
+  input_has_space: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !in_valid || in_space);
-  fifo_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_ports_apart: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(read_enable && write_enable && read_addr == write_addr));
-  output_places: assert property (@(posedge clk) disable iff (!rst_n)
+  output_places: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(push && !pop && queued == 2'd2));
 `endif
 

@@ -24,6 +24,7 @@ module cag_regs
 
   // staging registers
   output logic                            stage_enable,
+  output logic                            stage_start,
   output logic [Y_BITS-1:0]               stage_swath_rows,
   output logic [TABLE_BITS-1:0]           stage_table,
 
@@ -353,6 +354,22 @@ module cag_regs
 
   assign commit_busy = commit_req | ~both_clear;
   assign commit_done = commit_wait & both_clear;
+
+  // Start request
+  // A commit asks a stopped end to start only when it raises the committed
+  // ENABLE, so that a commit made for another purpose never restarts a
+  // stopped ring.
+  logic committed_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      committed_enable <= 1'b0;
+      stage_start      <= 1'b0;
+    end else if (write_commit) begin
+      committed_enable <= stage_enable;
+      stage_start      <= stage_enable & ~committed_enable;
+    end
+  end
 
   // ==========================================================================
   // Counter snapshots

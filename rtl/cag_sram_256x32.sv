@@ -49,7 +49,7 @@ module cag_sram_256x32 (
   // Sampled on clk1, as the macro model checks it. Every instance runs both
   // ports from pix_clk, so the port 0 access seen here is the one of the
   // same edge and the check is exact.
-  read_write_apart: assert property (@(posedge clk1)
+  read_write_apart: assert property (@(posedge clk1) disable iff (test_mode)
     !(!csb0 && we0 && !csb1 && (addr0 == addr1)));
 
 endmodule

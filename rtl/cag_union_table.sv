@@ -7,6 +7,7 @@ module cag_union_table
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // lookups of the row above, one cycle ahead of the union
   input  logic [LABEL_BITS-1:0] look_first,
@@ -27,6 +28,7 @@ module cag_union_table
   input  logic [LABEL_BITS-1:0] mark_label,
   input  logic                  row_end,
   input  logic                  swath_end,
+  input  logic                  swath_cut,
 
   // closed labels waiting for their records
   output logic                  close_valid,
@@ -152,7 +154,7 @@ module cag_union_table
   assign open_next = (open | alloc_set) & ~loser_set;
   assign lost_next = lost | loser_set;
   assign seen_next = seen | mark_set;
-  assign closing   = swath_end ? open_next : (open_next & ~seen_next);
+  assign closing   = (swath_end || swath_cut) ? open_next : (open_next & ~seen_next);
 
   assign free_now  = ~(open | lost | retire) & ~label_set_t'(1);
 
@@ -172,6 +174,12 @@ module cag_union_table
       lost    <= '0;
       retire  <= (lost_next | closing) & LABELS;
       seen    <= '0;
+      pending <= ((pending & ~take_set) | closing) & LABELS;
+    end else if (swath_cut) begin
+      open    <= open_next & ~closing & LABELS;
+      lost    <= lost_next & LABELS;
+      retire  <= (retire | closing) & LABELS;
+      seen    <= seen_next & LABELS;
       pending <= ((pending & ~take_set) | closing) & LABELS;
     end else begin
       open    <= open_next & LABELS;
@@ -210,14 +218,16 @@ module cag_union_table
   assign close_label = LABEL_BITS'(close_found[INDEX_BITS-1:0]);
 
 `ifndef SYNTHESIS
-  union_alloc_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
+  union_alloc_exclusive: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !(union_valid && alloc_valid));
-  union_of_roots: assert property (@(posedge clk) disable iff (!rst_n)
+  union_of_roots: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !union_valid || (open[union_loser[INDEX_BITS-1:0]] && union_winner < union_loser));
-  alloc_from_free: assert property (@(posedge clk) disable iff (!rst_n)
+  alloc_from_free: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !alloc_valid || free_valid);
-  records_sent_by_row_end: assert property (@(posedge clk) disable iff (!rst_n)
+  records_sent_by_row_end: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
     !row_end || (pending & ~take_set) == '0);
+  cut_between_rows: assert property (@(posedge clk) disable iff (!rst_n || test_mode)
+    !(swath_cut && (row_end || mark_valid || alloc_valid || union_valid)));
 `endif
 
 endmodule

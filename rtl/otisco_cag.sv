@@ -112,6 +112,7 @@ module otisco_cag
   // ==========================================================================
 
   logic                  stage_enable;
+  logic                  stage_start;
   logic [Y_BITS-1:0]     stage_swath_rows;
   logic [TABLE_BITS-1:0] stage_table;
   logic                  commit_req;
@@ -151,6 +152,7 @@ module otisco_cag
     .apb_pslverr      (apb_pslverr),
     .apb_irq          (apb_irq),
     .stage_enable     (stage_enable),
+    .stage_start      (stage_start),
     .stage_swath_rows (stage_swath_rows),
     .stage_table      (stage_table),
     .commit_req       (commit_req),
@@ -173,6 +175,7 @@ module otisco_cag
     .commit_req       (commit_req),
     .commit_ack       (pix_commit_ack),
     .stage_enable     (stage_enable),
+    .stage_start      (stage_start),
     .stage_swath_rows (stage_swath_rows),
     .stage_table      (stage_table),
     .cfg_enable       (pix_cfg_enable),
@@ -190,6 +193,7 @@ module otisco_cag
     .commit_req       (commit_req),
     .commit_ack       (ras_commit_ack),
     .stage_enable     (stage_enable),
+    .stage_start      (stage_start),
     .stage_swath_rows (stage_swath_rows),
     .stage_table      ('0),
     .cfg_enable       (ras_cfg_enable),
@@ -233,6 +237,7 @@ module otisco_cag
   cag_raster u_raster (
     .clk            (ras_clock),
     .rst_n          (ras_reset_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .s_rect_tvalid  (s_rect_tvalid),
     .s_rect_tready  (s_rect_tready),
@@ -305,6 +310,7 @@ module otisco_cag
   logic              lb_row_last;
   logic              lb_swath_first;
   logic              lb_swath_last;
+  logic              lb_swath_cut;
 
   logic              rec_valid;
   logic [63:0]       rec_data;
@@ -320,6 +326,7 @@ module otisco_cag
   cag_gate u_gate (
     .clk            (pix_clock),
     .rst_n          (pix_reset_n),
+    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .s_pix_tvalid   (s_pix_tvalid),
     .s_pix_tready   (s_pix_tready),
@@ -352,6 +359,7 @@ module otisco_cag
     .lb_row_last    (lb_row_last),
     .lb_swath_first (lb_swath_first),
     .lb_swath_last  (lb_swath_last),
+    .lb_swath_cut   (lb_swath_cut),
     .ev_underrun    (pix_underrun),
     .ev_frame_err   (pix_frame_err),
     .ev_ring_stop   (pix_ring_stop)
@@ -372,6 +380,7 @@ module otisco_cag
     .lb_row_last    (lb_row_last),
     .lb_swath_first (lb_swath_first),
     .lb_swath_last  (lb_swath_last),
+    .lb_swath_cut   (lb_swath_cut),
     .rec_valid      (rec_valid),
     .rec_data       (rec_data),
     .rec_space      (rec_space),
@@ -433,5 +442,19 @@ module otisco_cag
     .snap_ack    (ras_snap_ack),
     .snap_counts (ras_snap_counts)
   );
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // A bank may load only while the APB side holds a fallen acknowledge in
+  // both synchronizer stages, so that no capture can be under way.
+  pix_snapshot_bank_steady: assert property (@(posedge pix_clock) disable iff (test_mode)
+    !u_pix_counters.take || !(u_regs.u_ack_sync.stage1[1] || u_regs.u_ack_sync.stage2[1]));
+
+  ras_snapshot_bank_steady: assert property (@(posedge ras_clock) disable iff (test_mode)
+    !u_ras_counters.take || !(u_regs.u_ack_sync.stage1[0] || u_regs.u_ack_sync.stage2[0]));
+`endif
 
 endmodule

@@ -124,7 +124,7 @@ reason = "ring counts in Gray code that step one bit at a time (the top bit of t
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.g_thresh[*].thresh", "u_regs.stage_swath_rows", "u_regs.stage_enable"]
+from   = ["u_regs.g_thresh[*].thresh", "u_regs.stage_swath_rows", "u_regs.stage_enable", "u_regs.stage_start"]
 reason = "staging registers are held while the commit request is up, and each destination captures them through a clock gate opened by its synchronized request"
 
 [[crossing]]
