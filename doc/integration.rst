@@ -78,13 +78,15 @@ listed below. No port accepts a transfer while the logic behind it is in reset.
    * - ``pix_rst_n``
      - Pixel-side state, the records in the FIFO, the pixel-side counters and
        the pixel copy of the configuration are lost. The rasterizer end stops,
-       counts a ring stop and discards rectangles.
-     - Commit with ENABLE set and follow the restart sequence of section 5.2.
+       also while it clears the mask, counts a ring stop and discards
+       rectangles.
+     - Follow the restart sequence of section 5.2.
    * - ``ras_rst_n``
-     - The rasterizer and its counters are cleared. The pixel end stops, closes
-       the open defects at the end of the current row and then gates every
-       pixel as don't-care.
-     - Commit with ENABLE set and follow the restart sequence of section 5.2.
+     - The rasterizer and its counters are cleared. The pixel end stops, also
+       while it waits for its first swath start, and counts a ring stop. It
+       closes the open defects at the end of the current row, or at once
+       between rows, and then gates every pixel as don't-care.
+     - Follow the restart sequence of section 5.2.
    * - ``presetn``
      - STATUS, IRQ_MASK and any pending commit are cleared. The data path and
        the counters keep running on their committed copies.
@@ -198,6 +200,10 @@ before the first commit. The block is started as follows:
    marker that arrives once the rasterizer end runs, and STATE bit 1 rises.
    Pixels that arrive before then are gated as don't-care and not counted.
 
+The commit of step 2 starts the ring because it raises the committed ENABLE
+from 0, which it is after ``presetn``. A block that has run since ``presetn``
+is first disabled by a commit with ENABLE clear.
+
 The rasterizer must get ahead of the pixels. Starting the pixels 16 cell rows'
 time (12,288 ``ras_clk`` cycles, about 197 us) after the rectangle stream lets
 the first rows complete under the load that *Otisco-CAG ports and registers*,
@@ -214,22 +220,26 @@ by a commit with ENABLE clear first.
 A reset of one domain, a swath marker error or a stop of the other end stops
 both ends of the mask ring. STATUS.RING_STOP is set, RING_STOPS counts the stop,
 and STATE bits 0 and 1 fall. Defects open at the stop close at the end of the row
-in which it occurred. While stopped, the block accepts and discards rectangles
-and gates every pixel as don't-care.
+in which it occurred, or at once when it comes between rows. While stopped, the
+block accepts and discards rectangles and gates every pixel as don't-care.
 
-The ring is restarted as follows:
+A stopped end starts again only on a commit that raises the committed ENABLE
+from 0 to 1, so threshold commits made while the ring is stopped leave it
+stopped. The ring is restarted as follows:
 
 1. Stop the rectangle DMA.
-2. Write COMMIT bit 0 with 1 while CTRL.ENABLE holds 1. The rasterizer clears the
+2. From the commit until the rectangle DMA has been restarted, hold the pixel
+   stream at a swath boundary (for example in the turnaround between swaths),
+   so that the pixel end starts with the swath at which the DMA restarts.
+3. Write CTRL.ENABLE with 0, then COMMIT bit 0 with 1, and wait until
+   COMMIT.BUSY reads 0.
+4. Write CTRL.ENABLE with 1, then COMMIT bit 0 with 1. The rasterizer clears the
    mask again, and STATE bit 0 rises when it runs.
-3. Once STATE bit 0 is set, restart the rectangle DMA at the first rectangle of
-   the first swath whose pixels have not started.
-4. The pixel end starts with that swath, at its swath marker, since it takes the
-   first marker after the rasterizer end runs.
+5. Once STATE bit 0 is set, restart the rectangle DMA at the first rectangle of
+   the swath with which the pixels go on, and then release the pixel stream.
+   The pixel end starts with that swath, at its swath marker.
 
-A commit with ENABLE set changes nothing in an end that is running, so a restart
-needs both ends stopped, which every stop ensures. The head start of
-section 5.1 applies after a restart too.
+The head start of section 5.1 applies after a restart too.
 
 6 Records
 =========

@@ -47,20 +47,27 @@ No port accepts a transfer while the logic behind it is in reset.
 ``s_pix_tready`` is low while the pixel domain is in reset, ``s_rect_tready``
 while the rasterizer domain is in reset, and ``apb_pready`` while the APB domain
 is in reset. ``m_rec_tvalid`` is low while the pixel domain is in reset.
+``s_pix_tready`` and ``s_rect_tready`` rise at the third rising edge. An APB
+access whose setup phase is sampled before the third edge completes at the
+fourth at the earliest, with wait states.
 
 A reset of one domain alone has the outcome below. In every case the other
 domains keep running on their own copies of the configuration.
 
 * ``pix_rst_n`` alone: pixel-side state, records in the FIFO and pixel-side
   counters are lost. The rasterizer end of the mask ring sees the pixel end
-  disappear and stops (section 6.4). The ring must be restarted by a commit.
+  disappear and stops (section 6.4). The ring must be restarted (section 6.4).
 * ``ras_rst_n`` alone: the rasterizer and its holding register are cleared. The
   pixel end sees the rasterizer end disappear and stops. Pixels are still
-  accepted and gated as don't-care. The ring must be restarted by a commit.
+  accepted and gated as don't-care. The ring must be restarted (section 6.4).
 * ``presetn`` alone: the data path runs on its committed copies. STATUS,
   IRQ_MASK and any pending commit request are cleared. A commit in progress is
   abandoned, and the destination domains may or may not have taken it.
   Counters are not lost, because they live in their source domains.
+
+A commit pending when a destination domain is reset is taken by that domain
+after its reset ends. It starts that domain's end only if it carries a start
+request (section 6.4), and otherwise leaves the end stopped.
 
 3 Modes
 =======
@@ -95,8 +102,7 @@ Port                 Dir   Width   Clock     Description
 pix_clk              in    1                 pixel clock
 pix_rst_n            in    1       async     pixel domain reset
 s_pix_tvalid         in    1       pix_clk   pixel beat valid
-s_pix_tready         out   1       pix_clk   high whenever the pixel domain is out
-                                             of reset
+s_pix_tready         out   1       pix_clk   high outside reset (section 2)
 s_pix_tdata          in    16      pix_clk   pixel x (7:0) and x+1 (15:8), signed
 s_pix_tuser          in    2       pix_clk   bit 0 first beat of a row, bit 1
                                              first beat of a swath
@@ -149,7 +155,8 @@ with no idle cycle, and ``s_pix_tvalid`` may fall at any beat.
 
 The block frames rows by counting 512 accepted beats. A beat whose ``tuser[0]``
 or ``tlast`` disagrees with that count is counted in FRAME_ERRS and the count
-is kept. A swath has SWATH_ROWS rows, counted from a beat that carries
+is kept. A beat that breaks both rules counts once in FRAME_ERRS. A swath has
+SWATH_ROWS rows, counted from a beat that carries
 ``tuser[1]``. A row start with ``tuser[1]`` where the count expects none, or
 without it where the count expects a new swath, is counted in FRAME_ERRS and
 stops the mask ring (section 6.4). While the ring is stopped the block takes the
@@ -194,7 +201,7 @@ where none does. Two rectangles that cover one cell therefore give the same
 result in either order.
 
 While the mask ring is stopped or disabled, rectangles are accepted and
-discarded. While the rasterizer clears the mask after a start, ``s_rect_tready``
+discarded without checks, so none counts in RECT_ERRS. While the rasterizer clears the mask after a start, ``s_rect_tready``
 is low.
 
 5.3 Rectangle load
@@ -207,6 +214,8 @@ columns c0 to c1 and cell rows r0 to r1 needs
 guarantees that the mask keeps ahead of the pixels while, for the rectangles of
 any 16 consecutive cell rows, the word updates plus two for each rectangle come
 to at most 5,632, and the rectangle stream offers each beat when it is wanted.
+A rectangle counts, with all its word updates, in every window of 16 cell rows
+that it touches.
 This figure allows two ``ras_clk`` cycles for every word update, 64 cycles to
 clear each released cell row and four cycles of overhead for each rectangle,
 against 768 ``ras_clk`` cycles for each cell row at the full pixel rate. For
@@ -258,7 +267,8 @@ and this is the only point at which a label is allocated. The row above is empty
 on the first row of a swath.
 
 A label is in use from its allocation until the end of the row that follows the
-row in which it lost a merge or its defect closed. When all 147 labels are in
+row in which it lost a merge or its defect closed. Rows that pass while the
+pixel end is stopped do not count. When all 147 labels are in
 use, a beat that needs a new label leaves its defect pixels unlabeled. Each such
 pixel counts one in LABEL_OVFS and is treated as background from then on, also
 as a neighbour of later pixels.
@@ -268,7 +278,9 @@ end of the swath's last row. Its record is queued at that point. Records of
 defects that close at the end of one row leave in a free order, and all of them
 leave before those that close at a later row end. A ring stop (section 6.4)
 ends the swath early: defects close at the end of the row in which the stop
-occurred, and pixels after the stop are never defect pixels.
+occurred, and pixels after the stop are never defect pixels. A stop that takes
+effect between two rows closes the open defects at once, and their records
+leave without waiting for another row.
 
 6.3 Mask ring
 -------------
@@ -292,23 +304,29 @@ those words are cleared before they are used again.
 6.4 Ring start and stop
 -----------------------
 
-A commit with ENABLE set starts both ends of the ring. The rasterizer clears all
-2,048 mask words (2,048 ``ras_clk`` cycles) and then accepts rectangles for ring
-row 0. The pixel end starts at the first swath start that arrives once the
+A commit carries a start request when it raises the committed ENABLE from 0 to
+1, against the ENABLE of the previous commit, which is 0 after ``presetn``. The
+start request starts both ends of the ring. The rasterizer clears all 2,048
+mask words (2,048 ``ras_clk`` cycles) and then accepts rectangles for ring row
+0. The pixel end starts at the first swath start that arrives once the
 rasterizer end runs, and that swath is ring row 0. Rows before it are gated as
 don't-care.
 
 The ring stops on any of these events, and each end that stops counts one in its
 half of RING_STOPS:
 
-* a reset of the other domain,
+* a reset of the other domain, also while an end is starting (the rasterizer
+  clearing the mask, or the pixel end waiting for its first swath start),
 * a swath marker error (section 5.1), at the pixel end,
-* a stop of the other end.
+* a stop of the other end on a fault.
 
-A commit with ENABLE clear stops both ends without counting. Once stopped, an
-end stays stopped until a commit with ENABLE set reaches it. To restart after a
-stop, software commits ENABLE set and restarts the rectangle stream at the first
-rectangle of the first swath whose pixels have not started.
+A commit with ENABLE clear stops both ends without counting. When ``presetn``
+abandons such a commit and only one domain has taken it, the other end runs on
+until the commit is repeated (section 2). A stopped end starts again only on a
+start request, so a commit that leaves ENABLE set, such as a new threshold
+table, never restarts it. A stopped ring is restarted by a commit with ENABLE
+clear and then one with ENABLE set, as *Otisco-CAG integration notes*,
+section 5.2, describes.
 
 6.5 Record FIFO and drops
 -------------------------
@@ -324,8 +342,8 @@ is full is dropped and counted in RECORDS_DROP, so back-pressure on
 7.1 Access
 ----------
 
-The APB slave answers every access with no wait state: ``apb_pready`` is 1 in
-the access phase. An access to an address not in the map, a write to a read-only
+Outside reset (section 2) the APB slave answers every access with no wait
+state: ``apb_pready`` is 1 in the access phase. An access to an address not in the map, a write to a read-only
 register, an odd or zero SWATH_ROWS, a write to SWATH_ROWS while CTRL.ENABLE is
 set, and a write to CTRL, SWATH_ROWS, THRESH or COMMIT while a commit is busy
 return ``apb_pslverr`` and change nothing. Reads of write-only fields return 0.
@@ -333,7 +351,8 @@ return ``apb_pslverr`` and change nothing. Reads of write-only fields return 0.
 7.2 Map
 -------
 
-The registers are listed below. Addresses are byte offsets.
+The registers are listed below. Addresses are byte offsets. Bits that a
+register does not list are ignored on write and read as 0.
 
 ======= ============== ====== ============ ==========================================
 Offset  Name           Access Reset        Contents
@@ -402,8 +421,12 @@ synchronizer and is free within one row.
 
 Counters count in their source domain and wrap at 65,536. The APB domain copies
 them through a continuous snapshot handshake, so a counter read is at most
-2 us old. Each counter is cleared by its own domain's reset: RECT_ERRS and the
-rasterizer half of RING_STOPS by ``ras_rst_n``, the rest by ``pix_rst_n``.
+2 us old. A counter reads 0 from ``presetn`` until the first snapshot after it.
+Each counter is cleared by its own domain's reset: RECT_ERRS and the
+rasterizer half of RING_STOPS by ``ras_rst_n``, the rest by ``pix_rst_n``. The
+snapshots go on through that reset while the domain's clock runs, so the
+counter then reads 0, and no reset, however short, changes a snapshot while
+the APB domain copies it.
 
 8 Collisions
 ============
