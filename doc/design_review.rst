@@ -82,7 +82,8 @@ test or run that covers each. Bench runs are named as they are selected with
        codes. ``pix_rst_n`` alone was the mirror case.
      - serious
      - The ring is one unit. A reset of either end stops both ends, sets a
-       status bit, and both restart from row 0 after a commit with ENABLE set.
+       status bit, and both restart from row 0 after a commit with ENABLE clear
+       and one with ENABLE set.
      - ``reset_pix``, ``reset_ras``
    * - R7
      - SWATH_ROWS committed from 100 to 120 while running reached the two
@@ -184,10 +185,11 @@ test or run that covers each. Bench runs are named as they are selected with
      - After a restart the rectangle and pixel streams could stay one swath
        apart.
      - serious
-     - While stopped, rectangles are accepted and discarded. Software restarts
-       the rectangle DMA at the first rectangle of the first swath whose pixels
-       have not started, and the pixel end starts at the first swath marker
-       once the rasterizer end runs.
+     - While stopped, rectangles are accepted and discarded. Software holds the
+       pixels at a swath boundary, restarts the ring, restarts the rectangle
+       DMA at the first rectangle of the swath with which the pixels go on, and
+       the pixel end starts at the first swath marker once the rasterizer end
+       runs.
      - ``reset_pix``, ``reset_ras``
    * - S5
      - A reset of one domain cleared ring logic asynchronously while it fed

@@ -112,19 +112,23 @@ what the other domains do.
        (ENABLE 0, SWATH_ROWS 2, every threshold 255) and the pixel end's alive
        level.
      - The rasterizer sees the alive level fall within three ``ras_clk``
-       cycles, stops with a fault and counts one ring stop. It then accepts and
+       cycles, stops with a fault and counts one ring stop, also during its
+       mask clear. It then accepts and
        discards rectangles. The APB domain reads the cleared counters at its
        next snapshot.
-     - A commit with ENABLE set restarts both ends.
+     - A commit with ENABLE clear and then one with ENABLE set restart both
+       ends.
    * - ``ras_rst_n``
      - Rasterizer, its holding register, the counts of section 5.1, the
        rasterizer-side counters, the rasterizer copy of the configuration
        (ENABLE 0, SWATH_ROWS 2) and the rasterizer end's alive level.
      - The gate sees the alive level fall within three ``pix_clk`` cycles and
-       stops with a fault. The row in progress is finished with no defects and ends
-       the swath, so every open defect closes. Later pixels are accepted and
+       stops with a fault, also while it is armed. The row in progress is
+       finished with no defects and ends the swath, so every open defect
+       closes. Between rows the swath ends at once. Later pixels are accepted and
        gated as don't-care without counting underruns.
-     - A commit with ENABLE set restarts both ends.
+     - A commit with ENABLE clear and then one with ENABLE set restart both
+       ends.
    * - ``presetn``
      - APB control, STATUS, IRQ_MASK, the commit request and the snapshot
        handshake. The staging registers keep their contents.
@@ -673,9 +677,13 @@ the peer then stops synchronously. The four-cycle stretch makes each low pulse
 last at least two peer cycles. A reset therefore never clears logic in another
 domain.
 
-The committed ENABLE level and a start pulse, given when a commit with ENABLE
-set is taken, reach each end through its commit destination. A start acts only
-on a stopped end. On a start the rasterizer holds ``s_rect_tready`` low, clears
+The register file keeps the ENABLE of the last commit, cleared by ``presetn``.
+A commit that raises it from 0 to 1 carries a start request, a staging bit held
+with the others while the request is up. The committed ENABLE level and a
+start pulse, given when a commit with the start request is taken, reach each
+end through its commit destination. A start acts only on a stopped end, so a
+threshold commit while the ring is stopped, or a commit taken late after a
+destination reset, restarts nothing. On a start the rasterizer holds ``s_rect_tready`` low, clears
 all 2,048 mask words, sets K, R and its swath base to 0, and runs. During the
 clear C walks back to 0 one row per cycle, so its Gray code still changes one
 bit at a time. The gate
@@ -686,10 +694,17 @@ don't-care and not counted.
 
 A running end stops with a fault, and counts one ring stop, when the peer's alive
 level falls, when the peer's fault level rises, or when the peer's count jumps
-(section 5.6). The gate also stops with a fault on a swath marker error. Each end
+(section 5.6). The gate also stops with a fault on a swath marker error. A fall
+of the peer's alive level also stops a starting end (the rasterizer during its
+clear, the gate while armed) with a fault. A level that is low at the start and
+rises is no fault, so a start committed before the other domain leaves reset
+still works. Each end
 stops without a fault when its committed ENABLE falls. A gate that stops in the
 middle of a row sends the rest of the row with no defects and ends the swath on
-that row's last beat, then sends nothing to the labeler until it runs again.
+that row's last beat, then sends nothing to the labeler until it runs again. A
+gate that stops between two rows of an open swath sends the labeler a swath cut
+through its delay pipeline instead, and the union table closes every open
+label on it without a row end.
 While stopped, the rasterizer accepts and discards rectangles, and the gate
 publishes R as 0 once the peer has stopped too.
 
@@ -854,7 +869,11 @@ overflows (0 to 2 per cycle), its ring stops and frame errors. The rasterizer
 domain counts rectangle errors and its ring stops. The APB domain runs a
 continuous four-phase snapshot handshake with each. On the synchronized request
 the source copies its counters into a held bank and raises its acknowledge, and
-the APB domain captures the held bank when it sees the acknowledge. A STATUS bit
+the APB domain captures the held bank when it sees the acknowledge. The
+source's request synchronizer and acknowledge are not reset with its domain, so
+a short reset cannot load a new bank while the APB domain still captures on an
+acknowledge it saw before the reset. During the reset the bank takes the
+cleared counts. A STATUS bit
 is set when a captured value differs from the previous capture of its counter.
 The first capture after ``presetn`` only initializes the comparison. A snapshot
 refreshes at least every 2 us.
@@ -902,7 +921,8 @@ and sets its STATUS bit when it changes.
    * - Peer reset, peer stop or count jump
      - each ring end
      - RING_STOPS, per end
-     - Ring stops at both ends until a commit with ENABLE set.
+     - Ring stops at both ends until a commit with ENABLE clear and one with
+       ENABLE set.
    * - Unmapped address, write to a read-only register, bad SWATH_ROWS,
        write while a commit is busy
      - register file
