@@ -82,11 +82,14 @@ module cag_commit_dest
   end
 
   // Start pulse
+  // A start needs the commit's start request and this domain's own ENABLE
+  // still clear, so that after presetn a repeated commit cannot restart an
+  // end that stopped with ENABLE set.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_start <= 1'b0;
     end else begin
-      cfg_start <= take & stage_start;
+      cfg_start <= take & stage_start & ~cfg_enable;
     end
   end
 

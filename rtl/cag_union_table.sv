@@ -154,7 +154,7 @@ module cag_union_table
   assign open_next = (open | alloc_set) & ~loser_set;
   assign lost_next = lost | loser_set;
   assign seen_next = seen | mark_set;
-  assign closing   = (swath_end || swath_cut) ? open_next : (open_next & ~seen_next);
+  assign closing   = swath_end ? open_next : (open_next & ~seen_next);
 
   assign free_now  = ~(open | lost | retire) & ~label_set_t'(1);
 
@@ -176,11 +176,12 @@ module cag_union_table
       seen    <= '0;
       pending <= ((pending & ~take_set) | closing) & LABELS;
     end else if (swath_cut) begin
-      open    <= open_next & ~closing & LABELS;
+      // No beat is in flight at a cut, so the open set is final
+      open    <= '0;
       lost    <= lost_next & LABELS;
-      retire  <= (retire | closing) & LABELS;
+      retire  <= (retire | open) & LABELS;
       seen    <= seen_next & LABELS;
-      pending <= ((pending & ~take_set) | closing) & LABELS;
+      pending <= ((pending & ~take_set) | open) & LABELS;
     end else begin
       open    <= open_next & LABELS;
       lost    <= lost_next & LABELS;
