@@ -39,6 +39,11 @@ module cag_tb;
   localparam logic [7:0] OP_RECT_IDLE   = 8'h12;
   localparam logic [7:0] OP_RECEIVED    = 8'h13;
   localparam logic [7:0] OP_TEST_MODE   = 8'h14;
+  localparam logic [7:0] OP_RESET_PIN   = 8'h15;
+  localparam logic [7:0] OP_RESET_NS    = 8'h16;
+  localparam logic [7:0] OP_RECT_STOP   = 8'h17;
+  localparam logic [7:0] OP_RECT_FROM   = 8'h18;
+  localparam logic [7:0] OP_SHIFT       = 8'h19;
 
   // Register offsets used by the bench itself
   localparam logic [11:0] ADDR_IRQ_MASK = 12'h014;
@@ -184,6 +189,8 @@ module cag_tb;
   // An age counts the rising edges since a reset pin rose. A domain leaves
   // reset on its second edge, so it is still in reset at an edge while the
   // age is below 2, and a flop behind it shows its first value from age 3.
+  // A pin's fall clears the age at once, since a pulse narrower than a
+  // clock period still resets the domain.
   longint pix_cycles = 0;
   longint ras_cycles = 0;
   int     pix_age    = 0;
@@ -192,15 +199,21 @@ module cag_tb;
 
   always @(posedge pix_clk) begin
     pix_cycles <= pix_cycles + 1;
-    pix_age    <= !pix_rst_n ? 0 : (pix_age < 1000 ? pix_age + 1 : pix_age);
   end
 
   always @(posedge ras_clk) begin
     ras_cycles <= ras_cycles + 1;
-    ras_age    <= !ras_rst_n ? 0 : (ras_age < 1000 ? ras_age + 1 : ras_age);
   end
 
-  always @(posedge pclk) begin
+  always @(posedge pix_clk or negedge pix_rst_n) begin
+    pix_age <= !pix_rst_n ? 0 : (pix_age < 1000 ? pix_age + 1 : pix_age);
+  end
+
+  always @(posedge ras_clk or negedge ras_rst_n) begin
+    ras_age <= !ras_rst_n ? 0 : (ras_age < 1000 ? ras_age + 1 : ras_age);
+  end
+
+  always @(posedge pclk or negedge presetn) begin
     apb_age <= !presetn ? 0 : (apb_age < 1000 ? apb_age + 1 : apb_age);
   end
 
@@ -695,6 +708,7 @@ module cag_tb;
   // ==========================================================================
 
   bit measure_rows = 1'b0;
+  bit late_resets  = 1'b0;
 
   task automatic run_script();
     int          pc;
@@ -855,6 +869,52 @@ module cag_tb;
           endcase
         end
 
+        OP_RESET_PIN: begin
+          case (a[1:0])
+            2'd0:    @(posedge pix_clk);
+            2'd1:    @(posedge ras_clk);
+            default: @(posedge pclk);
+          endcase
+          #3;
+          if (b[0]) begin
+            release_pin(a[1:0]);
+          end else begin
+            if (a[1:0] == 2'd0) begin
+              pix_resume = int'(c);
+            end
+            assert_pin(a[1:0]);
+          end
+        end
+
+        OP_RESET_NS: begin
+          @(posedge pclk);
+          #(real'(c) / 1000.0);
+          assert_pin(a[1:0]);
+          #(real'(b) / 1000.0);
+          release_pin(a[1:0]);
+        end
+
+        OP_RECT_STOP: begin
+          rect_limit = rect_index + int'(rect_presented);
+          deadline   = $realtime + 20000.0;
+          while (rect_presented && $realtime < deadline) begin
+            @(posedge ras_clk);
+          end
+          if (rect_presented) begin
+            fail($sformatf("rectangle %0d was never taken", rect_index));
+          end
+        end
+
+        OP_RECT_FROM: begin
+          rect_index = int'(b);
+          rect_limit = int'(c);
+          rect_idle  = -1;
+        end
+
+        OP_SHIFT: begin
+          shift_dump(int'(b), int'(c));
+        end
+
         OP_TREADY: begin
           tready_mode    = int'(a);
           tready_percent = int'(b);
@@ -954,6 +1014,74 @@ module cag_tb;
     end
   endtask
 
+  task automatic assert_pin(input logic [1:0] domain);
+    case (domain)
+      2'd0: begin
+        received_since = 0;
+        alt_since      = 0;
+        pix_rst_n      = 1'b0;
+      end
+      2'd1:    ras_rst_n = 1'b0;
+      default: presetn   = 1'b0;
+    endcase
+  endtask
+
+  task automatic release_pin(input logic [1:0] domain);
+    case (domain)
+      2'd0:    pix_rst_n = 1'b1;
+      2'd1:    ras_rst_n = 1'b1;
+      default: begin
+        presetn = 1'b1;
+        first_access_after_reset = 1'b1;
+      end
+    endcase
+  endtask
+
+  // State dump in shift mode, with random bits on every chain input. The
+  // bits shifted in leave no state that a restart may use, so every reset
+  // pin falls before the functional clocks run again.
+  bit scan_random = 1'b0;
+
+  always @(negedge shift_clk) begin
+    if (scan_random) begin
+      scan_in <= 8'($urandom);
+    end
+  end
+
+  task automatic shift_dump(input int pulses, input int resume);
+    func_clocks = 1'b0;
+    shift_clock = 1'b0;
+    #60;
+    scan_en = 1'b1;
+    #50;
+    test_mode = 1'b1;
+    #50;
+    scan_random = 1'b1;
+    shift_clock = 1'b1;
+    repeat (pulses) @(posedge shift_clk);
+    @(negedge shift_clk);
+    shift_clock = 1'b0;
+    scan_random = 1'b0;
+    #60;
+    test_mode = 1'b0;
+    #50;
+    scan_en = 1'b0;
+    #50;
+    pix_resume = resume;
+    assert_pin(2'd0);
+    assert_pin(2'd1);
+    assert_pin(2'd2);
+    #50;
+    func_clocks = 1'b1;
+    shift_clock = 1'b1;
+    repeat (4) @(posedge pclk);
+    #3;
+    release_pin(2'd0);
+    release_pin(2'd1);
+    release_pin(2'd2);
+    repeat (4) @(posedge pclk);
+  endtask
+
   function automatic bit groups_done(input int group);
     for (int i = 0; i < record_count; i++) begin
       if (group_of(i) <= group && records[i][97:96] == 2'd0 && !record_matched[i]) begin
@@ -995,8 +1123,10 @@ module cag_tb;
       $finish;
     end
     watchdog_ns = longint'(script[0][95:64]) * 1000;
+    late_resets = script[0][34];
 
-    // Power-on reset of every domain
+    // Power-on reset of every domain. A case may keep the pixel and
+    // rasterizer domains in reset and release them from its script.
     #2;
     pix_rst_n = 1'b0;
     ras_rst_n = 1'b0;
@@ -1005,8 +1135,8 @@ module cag_tb;
     armed = 1'b1;
     repeat (4) @(posedge pclk);
     #3;
-    pix_rst_n = 1'b1;
-    ras_rst_n = 1'b1;
+    pix_rst_n = !late_resets;
+    ras_rst_n = !late_resets;
     presetn   = 1'b1;
     repeat (4) @(posedge pclk);
 

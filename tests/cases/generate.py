@@ -68,6 +68,11 @@ OP_APB_RANGE  = 0x11
 OP_RECT_IDLE  = 0x12
 OP_RECEIVED   = 0x13
 OP_TEST_MODE  = 0x14
+OP_RESET_PIN  = 0x15
+OP_RESET_NS   = 0x16
+OP_RECT_STOP  = 0x17
+OP_RECT_FROM  = 0x18
+OP_SHIFT      = 0x19
 
 # Row flags, placed at bit 24 of a row descriptor
 NO_ROW_START    = 0x02
@@ -105,11 +110,12 @@ def uniform_table(bright, dark):
 
 
 class Case:
-    def __init__(self, name, seed=1, drops=False, measure=False):
+    def __init__(self, name, seed=1, drops=False, measure=False, late_resets=False):
         self.name = name
         self.random = random.Random(seed)
         self.drops = drops
         self.measure = measure
+        self.late_resets = late_resets
         self.script = []
         self.rows = []
         self.rects = []
@@ -168,11 +174,35 @@ class Case:
         self.swath_rows = swath_rows
 
     def commit_start(self):
-        """Commit with ENABLE set while both ends are stopped."""
+        """Commit that raises ENABLE, while both ends are stopped."""
         self.write(CTRL, 1)
         self.write(COMMIT, 1, start=True)
         self.poll(COMMIT, 0, 1)
         self.table = self.staged
+
+    def commit_stop(self):
+        self.write(CTRL, 0)
+        self.write(COMMIT, 1)
+        self.poll(COMMIT, 0, 1)
+
+    def restart(self):
+        """Restart after a stop. Only a commit that raises ENABLE starts an
+        end, so the committed ENABLE is cleared first."""
+        self.commit_stop()
+        self.commit_start()
+
+    # Resets ------------------------------------------------------------------
+
+    def hold_reset(self, domain, resume=0):
+        self.command(OP_RESET_PIN, domain, 0, resume)
+
+    def release_reset(self, domain):
+        self.command(OP_RESET_PIN, domain, 1)
+
+    def reset_pulse_ns(self, domain, width_ns, phase_ns):
+        """Reset pin low for width_ns, phase_ns after a pclk rising edge."""
+        self.command(OP_RESET_NS, domain, int(width_ns * 1000), int(phase_ns * 1000))
+        self.time_ns += 40 + phase_ns + width_ns
 
     # Streams -----------------------------------------------------------------
 
@@ -266,7 +296,7 @@ class Case:
 
     # Standard sequences ------------------------------------------------------
 
-    def launch(self, lead_ns=None):
+    def launch(self, lead_ns=None, rows=None):
         """Release the pass's rectangles, wait for the clear, then the pixels."""
         self.command(OP_RECT_GO, 0, len(self.rects))
         if self.rects[self.pass_first_rect][2] is None:
@@ -278,7 +308,7 @@ class Case:
             lead_ns = self.lead_ns()
         self.wait_ns(lead_ns)
         self.time_ns += 2048 * RAS_NS
-        self.command(OP_PIX_GO, 0, len(self.rows))
+        self.command(OP_PIX_GO, 0, len(self.rows) if rows is None else self.pass_first_row + rows)
         self.wait_pos(self.pass_first_row, 16)
         self.poll(STATE, 3, 3, 20)
 
@@ -331,7 +361,8 @@ class Case:
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         watchdog_us = int(self.time_ns * 2 / 1000) + 400
-        header = (OP_HEADER, 0, watchdog_us, int(self.drops) | int(self.measure) << 1, 0)
+        flags = int(self.drops) | int(self.measure) << 1 | int(self.late_resets) << 2
+        header = (OP_HEADER, 0, watchdog_us, flags, 0)
         with open(os.path.join(folder, "script.memh"), "w") as f:
             f.write(BANNER + "\n")
             for op, a, b, c, d in [header] + self.script:
@@ -519,7 +550,7 @@ def reset_pix():
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
 
     # Restart and a clean swath over the old care areas
-    case.commit_start()
+    case.restart()
     case.begin_pass()
     case.add_swath([model.rect_word(100, 199, 4, 9, 2), model.rect_word(600, 700, 20, 27, 7)],
                    clean_swath_probes(32))
@@ -567,7 +598,7 @@ def reset_ras():
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
     case.command(OP_PIX_IDLE, 0, 0, 0, 300)
 
-    case.commit_start()
+    case.restart()
     case.begin_pass()
     case.add_swath([model.rect_word(100, 199, 4, 9, 2), model.rect_word(600, 700, 20, 27, 7)],
                    clean_swath_probes(32))
@@ -1055,8 +1086,7 @@ def config():
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
 
     # Pass 2: a swath start without its marker
-    case.write(COMMIT, 1, start=True)
-    case.poll(COMMIT, 0, 1)
+    case.restart()
     case.begin_pass()
     img = {}
     probe_grid(img, range(2, 32, 4), 61, 127)
@@ -1073,8 +1103,7 @@ def config():
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
 
     # Pass 3: row framing errors that only count, and gaps in tvalid
-    case.write(COMMIT, 1, start=True)
-    case.poll(COMMIT, 0, 1)
+    case.restart()
     case.begin_pass()
     img = {}
     for y in range(1, 32, 3):
