@@ -324,7 +324,7 @@ class Case:
                 beats += 1
         return (2 * updates + 4 * beats) * RAS_NS + 2000
 
-    def finish(self, counters, drops_required=False, tready_last=True):
+    def finish(self, counters, drops_required=False, tready_last=True, end=True):
         """Drain, then check the counters and the records."""
         self.command(OP_PIX_IDLE, 0, 0, 0, int(self.time_ns / 1000) + 500)
         if tready_last:
@@ -338,7 +338,8 @@ class Case:
                 self.between(addr, value[0], value[1])
             else:
                 self.read(addr, value)
-        self.command(OP_END)
+        if end:
+            self.command(OP_END)
 
     def simulate(self):
         if self.expected is None:
@@ -549,21 +550,51 @@ def reset_pix():
     case.command(OP_PIX_IDLE, 0, 0, 0, 100)
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
 
+    # A pixel reset while the rasterizer clears the mask stops it with a fault
+    case.restart()
+    case.write(STATUS, 0xFF)
+    case.wait_ns(3000)
+    case.command(OP_RESET, PIX_DOMAIN, 20, len(case.rows))
+    case.wait_ns(2048 * RAS_NS + 4000)
+    case.read(STATE, 0)
+    case.read(RING_STOPS, 0x00020000)
+    case.read(STATUS, RING_STOP, RING_STOP)
+
     # Restart and a clean swath over the old care areas
     case.restart()
     case.begin_pass()
     case.add_swath([model.rect_word(100, 199, 4, 9, 2), model.rect_word(600, 700, 20, 27, 7)],
                    clean_swath_probes(32))
     case.launch()
-    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00010000),
-                 (FRAME_ERRS, 0), (STATE, 3), (STATUS, RING_STOP | SENT | COMMIT_DONE)])
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00020000),
+                 (FRAME_ERRS, 0), (STATE, 3), (STATUS, RING_STOP | SENT | COMMIT_DONE)],
+                end=False)
+    snapshot_resets(case, PIX_DOMAIN, [RECORDS_SENT, RECORDS_DROP, UNDERRUNS, LABEL_OVFS,
+                                       FRAME_ERRS, (RING_STOPS, 0xFFFF)])
     return case
 
 
 def reset_ras():
-    case = Case("reset_ras", seed=31)
+    case = Case("reset_ras", seed=31, late_resets=True)
     table = uniform_table(60, 60)
-    start_case(case, 32, table, noise=40)
+
+    # First start with the commit made while the pixel and rasterizer
+    # domains are in reset. The rasterizer takes it and clears the mask
+    # before the pixel domain leaves reset.
+    case.noise = 40
+    case.read(ID, ID_VALUE)
+    case.read(STATE, 0)
+    case.configure(32, table)
+    case.write(CTRL, 1)
+    case.write(COMMIT, 1, start=True)
+    case.wait_ns(1000)
+    case.read(COMMIT, 1)
+    case.release_reset(RAS_DOMAIN)
+    case.wait_ns(6000)
+    case.read(COMMIT, 1)
+    case.release_reset(PIX_DOMAIN)
+    case.poll(COMMIT, 0, 1)
+    case.table = table
     case.begin_pass()
 
     first = {}
@@ -598,15 +629,107 @@ def reset_ras():
     case.command(OP_RECT_IDLE, 0, 0, 0, 200)
     case.command(OP_PIX_IDLE, 0, 0, 0, 300)
 
+    # A rasterizer reset while the pixel end waits for its first swath
+    # marker stops it with a fault
     case.restart()
+    case.poll(STATE, 1, 1)
+    case.write(STATUS, 0xFF)
+    case.command(OP_RESET, RAS_DOMAIN, 6)
+    case.poll(STATE, 0, 3, 20)
+    case.wait_ns(4000)
+    case.read(RING_STOPS, 0x00000002)
+    case.read(STATUS, RING_STOP, RING_STOP)
+
+    # Rasterizer resets between rows, with and without a row after them
+    stop_between_rows(case, 4, RAS_DOMAIN, extra_row=True)
+    stop_between_rows(case, 3, RAS_DOMAIN, extra_row=False)
+
+    # Restart and a clean swath, with a rejected rectangle so that the
+    # rasterizer counters hold a value before their domain is held in reset
+    case.commit_stop()
+    case.write(SWATH_ROWS, 32)
+    case.swath_rows = 32
+    case.commit_start()
     case.begin_pass()
-    case.add_swath([model.rect_word(100, 199, 4, 9, 2), model.rect_word(600, 700, 20, 27, 7)],
+    case.add_swath([model.rect_word(100, 199, 4, 9, 2), model.rect_word(600, 700, 20, 27, 7),
+                    model.rect_word(700, 600, 24, 25, 7)],
                    clean_swath_probes(32))
     case.launch()
-    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00000001),
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 1), (RING_STOPS, 0x00000004),
                  (FRAME_ERRS, 0), (STATE, 3),
-                 (STATUS, SENT | RING_STOP | COMMIT_DONE)])
+                 (STATUS, SENT | RING_STOP | RECT_ERR | COMMIT_DONE)], end=False)
+    snapshot_resets(case, RAS_DOMAIN, [RECT_ERRS, (RING_STOPS, 0xFFFF0000)])
     return case
+
+
+def stop_between_rows(case, rows, domain, extra_row):
+    """A bar and other defects open when the ring stops between rows.
+
+    The stream idles after the first rows of a swath, and the ring then
+    stops by a commit with ENABLE clear (domain None) or by a reset of the
+    rasterizer domain. The open defects close when the stop takes effect,
+    with no restart, and a row after the stop is not delivered.
+    """
+    case.commit_stop()
+    case.write(SWATH_ROWS, 64)
+    case.swath_rows = 64
+    case.commit_start()
+    case.begin_pass()
+    img = {}
+    for y in range(rows):
+        put(img, y, 500, 100 + y)
+        for x in range(40 + 37 * y, 1024, 151):
+            if abs(x - 500) > 2:
+                put(img, y, x, -110)
+    if extra_row:
+        for x in range(3, 1024, 50):
+            put(img, rows, x, 127)
+    case.add_swath([full_width(0, 31, 3), full_width(32, 63, 3)], img,
+                   rows=rows + int(extra_row))
+    case.stop_pass(0, rows - 1, model.ROW_BEATS)
+    if domain is not None:
+        case.current["ras_reset"] = True
+    case.launch(rows=rows)
+
+    last = case.pass_first_row + rows - 1
+    case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.wait_ns(100 * 12)
+    if domain is None:
+        case.commit_stop()
+    else:
+        case.command(OP_RESET, domain, 5)
+    case.poll(STATE, 0, 3, 20)
+    if extra_row:
+        case.command(OP_PIX_GO, 0, last + 2)
+        case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.command(OP_WAIT_GROUP, 0, last, 0, 20)
+
+
+def snapshot_resets(case, domain, counters):
+    """Counters of a domain held in reset, then short resets of it.
+
+    While the domain is held in reset its counters read 0 once a snapshot
+    has been taken. The short pulses fall at many phases of the snapshot
+    handshake, so that a bank loaded while the APB side may capture it
+    shows in the RTL checks.
+    """
+    case.hold_reset(domain, len(case.rows))
+    case.wait_ns(5000)
+    for item in counters:
+        addr, mask = item if isinstance(item, tuple) else (item, 0xFFFF)
+        case.read(addr, 0, mask)
+    case.release_reset(domain)
+    case.wait_ns(2000)
+    for i in range(20):
+        case.reset_pulse_ns(domain, 1000, 1.5)
+        case.wait_ns(60)
+        if i < 12:
+            case.reset_pulse_ns(domain, 2 + 2 * (i // 4), 1.5 + 2 * (i % 4))
+        else:
+            case.reset_pulse_ns(domain, 8 + 3 * (i - 12), 9.5 + 3 * (i - 12))
+        case.wait_ns(1000)
+    case.wait_ns(3000)
+    case.command(OP_END)
 
 
 def reset_apb():
@@ -642,6 +765,7 @@ def reset_apb():
     case.wait_pos(first + 8, 400)
     case.write(COMMIT, 1)
     case.command(OP_RESET, APB_DOMAIN, 3)
+    case.read(RECORDS_SENT, 0)
     case.read(ID, ID_VALUE)
     case.read(IRQ_MASK, 0)
     case.command(OP_EXPECT_IRQ, 0, 4)
@@ -1114,11 +1238,86 @@ def config():
     case.add_swath([model.rect_word(0, 1023, 0, 31, 7)], img, tables=[[new]] * 32,
                    flags=flags, err_beats={5: 300, 9: 100})
     case.launch()
+    case.command(OP_PIX_IDLE, 0, 0, 0, 300)
+
+    # Stops between rows by a commit with ENABLE clear
+    stop_between_rows(case, 4, None, extra_row=True)
+    stop_between_rows(case, 3, None, extra_row=False)
+
+    # Threshold commit while the ring is stopped
+    threshold_commit_while_stopped(case, new)
     frame = model.frame_errors(case.frame_flags) + case.marker_errors
-    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00020002),
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00030003),
                  (FRAME_ERRS, frame), (STATE, 3),
                  (STATUS, SENT | RING_STOP | FRAME_ERR | COMMIT_DONE)])
     return case
+
+
+def threshold_commit_while_stopped(case, table):
+    """A commit with ENABLE still set leaves a stopped ring stopped.
+
+    Swaths of four rows, each with its own code. A marker error in swath 2
+    stops the ring while the rectangle DMA streams on, and a threshold
+    commit follows. The pixels go on through swath 5 and wait at the
+    boundary of swath 6. The ring is then restarted by the two commits,
+    with the DMA restarted at swath 6's rectangle.
+    """
+    case.commit_stop()
+    case.write(SWATH_ROWS, 4)
+    case.swath_rows = 4
+    case.commit_start()
+
+    def probes(swath):
+        img = {}
+        for y in range(4):
+            for k in range(12):
+                put(img, y, (13 + 83 * k + 7 * y + 29 * swath) % 1024, 120)
+        return img
+
+    gap = 100
+    case.begin_pass()
+    first = case.pass_first_row
+    for swath in range(6):
+        rect = (full_width(0, 3, 1 + swath), None, gap)
+        case.add_swath([rect], probes(swath), tables=[[table]] * 4,
+                       flags={1: MARKER_SWAP} if swath == 2 else None)
+    case.stop_pass(2, 1, 0)
+    case.marker_errors += 1
+    case.launch(lead_ns=8000, rows=24)
+
+    # The DMA streams on with the rectangles of later swaths
+    case.begin_pass()
+    resume_rect = case.pass_first_rect
+    resume_row = case.pass_first_row
+    for swath in range(6, 8):
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], probes(swath),
+                       tables=[[table]] * 4)
+    for i in range(60):
+        case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
+    case.command(OP_RECT_GO, 0, len(case.rects))
+
+    # Marker error, then a threshold commit with ENABLE still set
+    case.wait_pos(first + 9, 16)
+    case.poll(STATE, 0, 3, 20)
+    case.wait_ns(2000)
+    bright, dark = table[4]
+    case.write(thresh(5), dark << 8 | bright)
+    case.write(COMMIT, 1)
+    case.poll(COMMIT, 0, 1)
+    case.wait_pos(first + 18, 0)
+    case.read(STATE, 0)
+    case.read(RING_STOPS, 0x00030003)
+    case.command(OP_PIX_IDLE, 0, 0, 0, 200)
+
+    # Restart with the DMA stopped, then the DMA and the pixels at swath 6
+    case.command(OP_RECT_STOP)
+    case.restart()
+    case.poll(STATE, 1, 1)
+    case.command(OP_RECT_FROM, 0, resume_rect, resume_rect + 2)
+    case.wait_ns(10000)
+    case.command(OP_PIX_GO, 0, resume_row + 8)
+    case.wait_pos(resume_row, 16)
+    case.poll(STATE, 3, 3, 20)
 
 # ----------------------------------------------------------------------------
 # Rectangle errors and back-to-back swaths
@@ -1251,6 +1450,9 @@ def registers():
     case.read(STATUS, 0)
     case.read(RING_STOPS, 0)
 
+    # Shift mode entered during traffic with dense defects
+    shift_during_traffic(case)
+
     # Short traffic that moves the counters behind the status bits
     table = uniform_table(80, 80)
     case.configure(16, table)
@@ -1281,6 +1483,33 @@ def registers():
     case.finish([(UNDERRUNS, (low, high)), (RECT_ERRS, 1), (FRAME_ERRS, 1), (RING_STOPS, 0),
                  (LABEL_OVFS, 0), (STATE, 0)])
     return case
+
+def shift_during_traffic(case):
+    """Shift mode entered in the middle of a row of dense defects.
+
+    Every bar of the swath is still open when the clocks stop, so no
+    record is due. Random bits are shifted in, and every domain is reset
+    after the exit, so the defects and the pixel counters are lost.
+    """
+    table = uniform_table(70, 70)
+    case.configure(16, table)
+    case.commit_start()
+    case.begin_pass()
+    img = {}
+    for y in range(7):
+        for x in range(2, 1024, 8):
+            put(img, y, x + y % 2, 100)
+            put(img, y, x + 1 + y % 3, -100)
+    case.add_swath([full_width(0, 15, 4)], img, rows=7)
+    case.current["reset"] = True
+    case.current["ras_reset"] = True
+    case.launch()
+    case.wait_pos(case.pass_first_row + 6, 300)
+    case.command(OP_SHIFT, 0, 3000, len(case.rows))
+    case.time_ns += 3000 * 50
+    case.read(STATE, 0)
+    case.read(STATUS, 0)
+    case.read(RECORDS_SENT, 0)
 
 # ----------------------------------------------------------------------------
 # Tall swath
