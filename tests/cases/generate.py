@@ -684,8 +684,8 @@ def stop_between_rows(case, rows, domain, extra_row):
     if extra_row:
         for x in range(3, 1024, 50):
             put(img, rows, x, 127)
-    case.add_swath([full_width(0, 31, 3), full_width(32, 63, 3)], img,
-                   rows=rows + int(extra_row))
+    case.add_swath([model.rect_word(384, 639, 0, 31, 3), model.rect_word(384, 639, 32, 63, 3)],
+                   img, rows=rows + int(extra_row))
     case.stop_pass(0, rows - 1, model.ROW_BEATS)
     if domain is not None:
         case.current["ras_reset"] = True
