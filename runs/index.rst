@@ -66,3 +66,8 @@ ran no flow stage and has no row above.
 rel1 is release 1.0: one unbroken ``make signoff`` on a clean clone of
 8a40740, whose databases equal r8's byte for byte, followed by
 ``signoff run --release``.
+
+``bench_repairs.rst`` records the bench cases of the rules mended after
+release 1.0, their failures on the RTL of 8a40740 and their pass on the
+mended RTL of fe32307. It ran no flow stage beyond synthesis and has no row
+above.

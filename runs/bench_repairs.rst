@@ -1,0 +1,104 @@
+==========================================
+Bench cases for the mended rules of 1.0
+==========================================
+
+1 Cases
+=======
+
+Five rules of the specification changed after release 1.0: the start request,
+a stop of an end that is starting, a stop between rows, the counter snapshots
+through a short reset and the RTL checks in shift mode. The bench tests each
+of them in one of its existing runs, so it keeps its 12 runs. Restarts in the
+cases commit ENABLE clear and then ENABLE set.
+
+============ ================ ===========================================================
+Rule         Run              Case
+============ ================ ===========================================================
+Start        ``config``       threshold commit with ENABLE set while a marker error has
+                              stopped the ring and the rectangle DMA streams on, then the
+                              restart with the DMA restarted at swath 6
+Starting end ``reset_pix``    ``pix_rst_n`` for 20 cycles, 3 us into the mask clear
+Starting end ``reset_ras``    ``ras_rst_n`` for 6 cycles while the pixel end waits for its
+                              first swath marker, and a first start with ``presetn``
+                              released first, the commit made, then ``ras_rst_n`` and
+                              6 us later ``pix_rst_n``
+Between rows ``config``       commit with ENABLE clear after 4 rows with a row after it,
+                              and after 3 rows without one
+Between rows ``reset_ras``    ``ras_rst_n`` for 5 cycles, the same two ways
+Snapshots    ``reset_pix``,   counters read 0 with the domain held in reset, then 20
+             ``reset_ras``    pairs of a 1 us reset and a 2 to 29 ns pulse 60 ns later
+Snapshots    ``reset_apb``    RECORDS_SENT reads 0 at the first access after ``presetn``
+Shift mode   ``registers``    3,000 ``shift_clk`` pulses with random ``scan_in`` in the
+                              middle of a row of dense open bars, then every domain reset
+============ ================ ===========================================================
+
+2 Release 1.0
+=============
+
+The bench of commit 1ba4495 was run with ``+max_errors=100`` on the RTL of
+8a40740, built with Verilator as sign-off builds it. The first failing line of
+each case is listed below. The first start with late resets and the read after
+``presetn`` held on release 1.0 too.
+
+============ ================ =========== ===============================================================
+Rule         Run              Time, us    Message
+============ ================ =========== ===============================================================
+Start        ``config``       1,258.581   APB read of 018 gave 00000003, expected 00000000
+Start        ``config``       1,258.710   unexpected record 7800101000004812 (x 18..18, y 0, height 1,
+                                          count 1, peak 120) after closing row 133, first of 96
+Starting end ``reset_pix``    437.101     APB read of 018 gave 00000001, expected 00000000
+Starting end ``reset_ras``    503.421     APB read of 034 gave 00000001, expected 00000002
+Between rows ``config``       1,020.630   records closing up to stream row 119 did not all arrive
+Between rows ``config``       1,105.866   records closing up to stream row 123 did not all arrive
+Between rows ``reset_ras``    600.666     records closing up to stream row 67 did not all arrive
+Between rows ``reset_ras``    685.470     records closing up to stream row 71 did not all arrive
+Snapshots    ``reset_pix``    684.701     APB read of 020 gave 0000000a, expected 00000000 under mask
+                                          0000ffff
+Snapshots    ``reset_ras``    932.941     APB read of 030 gave 00000001, expected 00000000 under mask
+                                          0000ffff
+Shift mode   ``registers``    148.625     assertion ``u_labeler.one_union_per_beat`` failed
+============ ================ =========== ===============================================================
+
+A bank load inside the capture window leaves no mark at the ports of a
+zero-delay simulation, so the short pulses are judged by the RTL check
+``snapshot_bank_steady``. The mended RTL with the ``cag_event_counters`` of
+release 1.0 fails it at 688.482 us in ``reset_pix`` and at 895.336 us in
+``reset_ras``. A checker bound outside the repository counted bank loads in
+the cycle before an APB capture edge on release 1.0: the pulses made them in
+14 of the 20 pairs for the pixel domain and 6 of 20 for the rasterizer
+domain. After a pixel pulse the handshake also ran on with two transitions
+in flight, and the bank then loaded every seven ``pix_clk`` cycles, each time
+inside a capture window, until the next long reset (637 such loads in
+50 us after one 2 ns pulse).
+
+3 Mended RTL
+============
+
+The mended RTL is commit fe32307. On it every run of the bench of commit
+1ba4495 passes. ``signoff run --only design,bench,coverage -j 4`` gave PASS
+for all three, with 100 % of lines (1,109) and of branches (379). The gate
+simulation of sign-off passed all 48 runs on the synthesized netlist (12 runs,
+each from three random starts and from all ones). The final netlist, with its
+scan chains, was not simulated, since no layout of the mended RTL existed yet.
+
+4 Bench time
+============
+
+The cases add 1.1 ms of simulated time to the bench's 24.4 ms. The runs that
+grew are listed below.
+
+============== =============== ==============
+Run            Release 1.0     1ba4495
+============== =============== ==============
+``config``     0.93 ms         1.40 ms
+``registers``  0.21 ms         0.46 ms
+``reset_pix``  0.64 ms         0.73 ms
+``reset_ras``  0.71 ms         0.94 ms
+============== =============== ==============
+
+Sign-off reported that the runs took 73 s in all with the bench and RTL of
+release 1.0 and 75 s with those of 1ba4495, each at ``-j 4``. Run one after
+another on the same machine, the two benches took 76.5 s and 75.8 s, so the
+added 1.1 ms lies within the machine's spread of about 10 %. ``tall_swath``
+alone simulates 12.7 ms and takes 33 to 46 s, more than the 40 s that
+sign-off advises for all runs together.
