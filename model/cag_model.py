@@ -381,6 +381,11 @@ def simulate_pass(run, labeler, expected):
                                  "tables": [table] or [table_a, table_b]}]}],
            "stop": None or {"swath": i, "row": y, "beat": b},
            "reset": False}
+
+    A stop keeps the pixels of row y before beat b and closes the open
+    defects at the end of row y. Beat ROW_BEATS is a stop between rows,
+    after the whole of row y, whose defects close when it takes effect and
+    not with a later row.
     """
     swath_rows = run["swath_rows"]
     stop = run.get("stop")

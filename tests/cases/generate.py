@@ -193,7 +193,9 @@ class Case:
 
     # Resets ------------------------------------------------------------------
 
-    def hold_reset(self, domain, resume=0):
+    def hold_reset(self, domain, resume):
+        """Reset pin low until released. A pixel reset restarts the
+        stream at row resume."""
         self.command(OP_RESET_PIN, domain, 0, resume)
 
     def release_reset(self, domain):
@@ -663,13 +665,9 @@ def reset_ras():
 
 
 def stop_between_rows(case, rows, domain, extra_row):
-    """A bar and other defects open when the ring stops between rows.
-
-    The stream idles after the first rows of a swath, and the ring then
-    stops by a commit with ENABLE clear (domain None) or by a reset of the
-    rasterizer domain. The open defects close when the stop takes effect,
-    with no restart, and a row after the stop is not delivered.
-    """
+    """Stop between rows, by a commit with ENABLE clear (domain None) or a
+    rasterizer reset, with a bar at x 500 and other defects open. Their
+    records are due with no restart."""
     case.commit_stop()
     case.write(SWATH_ROWS, 64)
     case.swath_rows = 64
@@ -708,10 +706,10 @@ def stop_between_rows(case, rows, domain, extra_row):
 def snapshot_resets(case, domain, counters):
     """Counters of a domain held in reset, then short resets of it.
 
-    While the domain is held in reset its counters read 0 once a snapshot
-    has been taken. The short pulses fall at many phases of the snapshot
-    handshake, so that a bank loaded while the APB side may capture it
-    shows in the RTL checks.
+    A bank loaded while the APB side captures it shows at no port, only in
+    the RTL checks. Each short pulse follows a 1 us reset by 60 ns, which
+    puts it near the first acknowledge that the APB side samples after the
+    long one, where such a load is most likely.
     """
     case.hold_reset(domain, len(case.rows))
     case.wait_ns(5000)
@@ -1254,14 +1252,10 @@ def config():
 
 
 def threshold_commit_while_stopped(case, table):
-    """A commit with ENABLE still set leaves a stopped ring stopped.
-
-    Swaths of four rows, each with its own code. A marker error in swath 2
-    stops the ring while the rectangle DMA streams on, and a threshold
-    commit follows. The pixels go on through swath 5 and wait at the
-    boundary of swath 6. The ring is then restarted by the two commits,
-    with the DMA restarted at swath 6's rectangle.
-    """
+    """Threshold commit, with ENABLE still set, while a marker error has
+    stopped the ring and the rectangle DMA streams on. The pixels go on
+    through swath 5, whose rows must stay don't-care, and wait at swath 6,
+    where the ring restarts."""
     case.commit_stop()
     case.write(SWATH_ROWS, 4)
     case.swath_rows = 4
@@ -1274,6 +1268,8 @@ def threshold_commit_while_stopped(case, table):
                 put(img, y, (13 + 83 * k + 7 * y + 29 * swath) % 1024, 120)
         return img
 
+    # Rectangles 100 cycles apart keep the DMA streaming long after the stop,
+    # while the ring discards them
     gap = 100
     case.begin_pass()
     first = case.pass_first_row
