@@ -69,7 +69,7 @@ the cycle before an APB capture edge on release 1.0: the pulses made them in
 domain. After a pixel pulse the handshake also ran on with two transitions
 in flight, and the bank then loaded every seven ``pix_clk`` cycles, each time
 inside a capture window, until the next long reset (637 such loads in
-50 us after one 2 ns pulse).
+50 us after one 2 ns pulse that followed a 1 us reset by 60 ns).
 
 3 Mended RTL
 ============
@@ -84,7 +84,7 @@ scan chains, was not simulated, since no layout of the mended RTL existed yet.
 4 Bench time
 ============
 
-The cases add 1.1 ms of simulated time to the bench's 24.4 ms. The runs that
+The cases add 1.1 ms of simulated time to the bench's 24 ms. The runs that
 grew are listed below.
 
 ============== =============== ==============
@@ -98,7 +98,8 @@ Run            Release 1.0     1ba4495
 
 Sign-off reported that the runs took 73 s in all with the bench and RTL of
 release 1.0 and 75 s with those of 1ba4495, each at ``-j 4``. Run one after
-another on the same machine, the two benches took 76.5 s and 75.8 s, so the
-added 1.1 ms lies within the machine's spread of about 10 %. ``tall_swath``
+another on the same machine, the two benches took 76.5 s and 75.8 s. The
+added 1.1 ms, about 3 s at the bench's 300 to 400 us a second, is hidden by
+the spread from one run to the next on this shared machine. ``tall_swath``
 alone simulates 12.7 ms and takes 33 to 46 s, more than the 40 s that
 sign-off advises for all runs together.
