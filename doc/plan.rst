@@ -680,10 +680,13 @@ domain.
 The register file keeps the ENABLE of the last commit, cleared by ``presetn``.
 A commit that raises it from 0 to 1 carries a start request, a staging bit held
 with the others while the request is up. The committed ENABLE level and a
-start pulse, given when a commit with the start request is taken, reach each
-end through its commit destination. A start acts only on a stopped end, so a
-threshold commit while the ring is stopped, or a commit taken late after a
-destination reset, restarts nothing. On a start the rasterizer holds ``s_rect_tready`` low, clears
+start pulse reach each end through its commit destination, which gives the
+pulse when it takes a commit with the start request while its own ENABLE is
+still 0. A start acts only on a stopped end. A threshold commit while the ring
+is stopped, a commit taken late after a destination reset, and a commit
+repeated after ``presetn`` to an end that stopped on a fault, which keeps its
+ENABLE at 1, therefore restart nothing.
+On a start the rasterizer holds ``s_rect_tready`` low, clears
 all 2,048 mask words, sets K, R and its swath base to 0, and runs. During the
 clear C walks back to 0 one row per cycle, so its Gray code still changes one
 bit at a time. The gate
