@@ -207,7 +207,9 @@ module cag_gate
   logic live;
 
   // An armed end also stops on a fall of the peer's alive level, while a
-  // level that was low when it was armed may rise, as after power-up.
+  // level that was low when it was armed may rise, as after power-up. No start
+  // arms the end while the peer holds a fault, which only a commit with ENABLE
+  // clear ends.
   assign peer_gone  = peer_was_alive && !peer_alive;
   assign start_now  = armed && !peer_gone && row_start && beat_user[1] && peer_run;
   assign marker_bad = running && row_start && (beat_user[1] != row_is_last);
@@ -231,12 +233,12 @@ module cag_gate
       ev_ring_stop   <= fault_now;
       if (start_now || !cfg_enable || fault_now) begin
         armed <= 1'b0;
-      end else if (cfg_start && !running) begin
+      end else if (cfg_start && !running && !peer_fault) begin
         armed <= 1'b1;
       end
       if (fault_now) begin
         own_fault <= 1'b1;
-      end else if (cfg_start && !running) begin
+      end else if ((cfg_start && !running) || !cfg_enable) begin
         own_fault <= 1'b0;
       end
     end

@@ -128,8 +128,9 @@ module cag_raster
 
   // The peer conditions are registered, so a stop comes one cycle late. A
   // fall of the peer's alive level also ends a clear, while a level that was
-  // low at the start may rise, as after power-up.
-  assign start_now = cfg_start && !running && !clearing;
+  // low at the start may rise, as after power-up. No start is taken while the
+  // peer holds a fault, which only a commit with ENABLE clear ends.
+  assign start_now = cfg_start && !running && !clearing && !peer_fault;
   assign own_run   = running;
   assign wipe_done = clearing && (wipe_addr == '1);
   assign peer_gone = peer_was_alive && !peer_alive;
@@ -166,10 +167,10 @@ module cag_raster
       running        <= running_next;
       clearing       <= clearing_next;
       ev_ring_stop   <= fault_now;
-      if (start_now) begin
-        own_fault <= 1'b0;
-      end else if (fault_now) begin
+      if (fault_now) begin
         own_fault <= 1'b1;
+      end else if (start_now || !cfg_enable) begin
+        own_fault <= 1'b0;
       end
       if (start_now) begin
         wipe_addr <= '0;
