@@ -217,15 +217,15 @@ by a commit with ENABLE clear first.
 5.2 Restart after a stop
 ------------------------
 
-A reset of one domain, a swath marker error or a stop of the other end stops
-both ends of the mask ring. STATUS.RING_STOP is set, RING_STOPS counts the stop,
+A reset of one domain, a swath marker error or a stop of the other end on a
+fault stops both ends of the mask ring. STATUS.RING_STOP is set, RING_STOPS counts the stop,
 and STATE bits 0 and 1 fall. Defects open at the stop close at the end of the row
 in which it occurred, or at once when it comes between rows. While stopped, the
 block accepts and discards rectangles and gates every pixel as don't-care.
 
 A stopped end starts again only on a commit that raises the committed ENABLE
 from 0 to 1, so threshold commits made while the ring is stopped leave it
-stopped. The ring is restarted as follows:
+stopped, also when they are repeated after ``presetn``. The ring is restarted as follows:
 
 1. Stop the rectangle DMA.
 2. From the commit until the rectangle DMA has been restarted, hold the pixel

@@ -305,8 +305,10 @@ those words are cleared before they are used again.
 -----------------------
 
 A commit carries a start request when it raises the committed ENABLE from 0 to
-1, against the ENABLE of the previous commit, which is 0 after ``presetn``. The
-start request starts both ends of the ring. The rasterizer clears all 2,048
+1, against the ENABLE of the previous commit, which is 0 after ``presetn``. A
+start request starts each end whose own copy of ENABLE is 0, after a commit
+with ENABLE clear or a reset of its domain, so both ends start together after
+either. The rasterizer clears all 2,048
 mask words (2,048 ``ras_clk`` cycles) and then accepts rectangles for ring row
 0. The pixel end starts at the first swath start that arrives once the
 rasterizer end runs, and that swath is ring row 0. Rows before it are gated as
@@ -324,7 +326,8 @@ A commit with ENABLE clear stops both ends without counting. When ``presetn``
 abandons such a commit and only one domain has taken it, the other end runs on
 until the commit is repeated (section 2). A stopped end starts again only on a
 start request, so a commit that leaves ENABLE set, such as a new threshold
-table, never restarts it. A stopped ring is restarted by a commit with ENABLE
+table, never restarts it. An end that stopped on a fault keeps ENABLE set, so
+a commit repeated after ``presetn`` does not restart it either. A stopped ring is restarted by a commit with ENABLE
 clear and then one with ENABLE set, as *Otisco-CAG integration notes*,
 section 5.2, describes.
 
