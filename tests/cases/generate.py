@@ -126,6 +126,7 @@ class Case:
         self.noise = 0
         self.frame_flags = []
         self.marker_errors = 0
+        self.resent = 0
         self.time_ns = 0.0
         self.records_since_reset = 0
         self.expected = None
@@ -233,6 +234,12 @@ class Case:
         self.rects.append((word, tlast, offer_row, gap))
         return len(self.rects) - 1
 
+    def rects_from(self, first, limit):
+        """DMA restarted at rectangle first. Beats sent again also count in
+        the bench's total of beats taken, on which launch waits."""
+        self.command(OP_RECT_FROM, 0, first, limit)
+        self.resent += limit - first
+
     # Ring passes -------------------------------------------------------------
 
     def begin_pass(self):
@@ -302,7 +309,7 @@ class Case:
         """Release the pass's rectangles, wait for the clear, then the pixels."""
         self.command(OP_RECT_GO, 0, len(self.rects))
         if self.rects[self.pass_first_rect][2] is None:
-            self.command(OP_RECT_WAIT, 0, self.pass_first_rect + 1, 0, 200)
+            self.command(OP_RECT_WAIT, 0, self.pass_first_rect + self.resent + 1, 0, 200)
         else:
             self.wait_ns(2048 * RAS_NS + 1000)
         self.poll(STATE, 1, 1)
@@ -514,6 +521,15 @@ def clean_swath_probes(swath_rows):
     images = {}
     probe_grid(images, range(1, swath_rows, 3), 37, 127)
     return images
+
+
+def short_swath_probes(swath):
+    """Twelve isolated pixels in each row of a swath of four, shifted by swath."""
+    img = {}
+    for y in range(4):
+        for k in range(12):
+            put(img, y, (13 + 83 * k + 7 * y + 29 * swath) % 1024, 120)
+    return img
 
 
 def reset_pix():
@@ -734,7 +750,16 @@ def reset_apb():
     case = Case("reset_apb", seed=41)
     old = uniform_table(60, 60)
     new = uniform_table(50, 50)
-    start_case(case, 32, old, noise=45, irq_mask=SENT)
+    start_case(case, 4, old, noise=45)
+
+    # Commit repeated after presetn while a pixel reset has stopped the ring
+    commit_after_presetn(case, new)
+
+    # Swaths of 32 rows, with the SENT interrupt
+    case.commit_stop()
+    case.configure(32, old)
+    case.write(IRQ_MASK, SENT)
+    case.commit_start()
     case.begin_pass()
 
     images = [{} for _ in range(3)]
@@ -788,10 +813,88 @@ def reset_apb():
     case.stage_table(new)
     case.write(SWATH_ROWS, 32)
     case.write(CTRL, 1)
-    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0),
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00010000),
                  (FRAME_ERRS, 0), (STATE, 3),
                  (STATUS, SENT | COMMIT_DONE)])
     return case
+
+
+def commit_after_presetn(case, table):
+    """Pixel reset while the rectangle DMA streams on, then presetn and a new
+    table committed with ENABLE set. presetn clears the register file's
+    ENABLE, so the commit carries a start request, which the rasterizer must
+    ignore because it stopped with its own ENABLE set. The pixels go on
+    through swath 3, whose rows stay don't-care, and wait at swath 4, where
+    the ring restarts."""
+    gap = 100
+    case.begin_pass()
+    first = case.pass_first_row
+    for swath in range(2):
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], short_swath_probes(swath))
+    case.add_swath([(full_width(0, 3, 3), None, gap)], rows=2)
+    case.current["reset"] = True
+    case.launch(lead_ns=8000, rows=10)
+
+    # Swath 3 comes while the ring is stopped
+    case.add_rect(full_width(0, 3, 4), tlast=True, gap=gap)
+    for y, pixels in sorted(short_swath_probes(3).items()):
+        case.add_row(pixels, swath_start=(y == 0))
+
+    # The DMA streams on with the rectangles of later swaths
+    case.begin_pass()
+    resume_rect = case.pass_first_rect
+    resume_row = case.pass_first_row
+    for swath in range(4, 6):
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], short_swath_probes(swath),
+                       tables=[[table]] * 4)
+    for i in range(40):
+        case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
+    case.command(OP_RECT_GO, 0, len(case.rects))
+
+    # Pixel reset in row 1 of swath 2, once the records of swath 1 are out
+    case.command(OP_WAIT_GROUP, 0, first + 7, 0, 100)
+    case.wait_pos(first + 9, 256)
+    case.command(OP_PIX_GO, 0, resume_row)
+    case.command(OP_RESET, PIX_DOMAIN, 6, first + 10)
+    case.poll(STATE, 0, 3, 20)
+    case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.read(RING_STOPS, 0x00010000)
+
+    # presetn, then the new table committed with ENABLE set
+    case.command(OP_RESET, APB_DOMAIN, 3)
+    case.read(STATUS, 0)
+    case.read(STATE, 0)
+    case.command(OP_RECT_IDLE, 0, 0, 0, 100)
+    case.stage_table(table)
+    case.write(CTRL, 1)
+
+    # 32 more beats from the commit on take 52 us at 101 cycles each, so
+    # they end within 20 us of the STATE read unless a mask clear holds
+    # them up for 33 us
+    for i in range(32):
+        case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
+    case.command(OP_RECT_GO, 0, len(case.rects))
+    case.write(COMMIT, 1)
+    case.poll(COMMIT, 0, 1)
+    case.wait_ns(40000)
+    case.read(STATE, 0)
+    case.command(OP_RECT_IDLE, 0, 0, 0, 20)
+    case.read(RING_STOPS, 0x00010000)
+
+    # Restart with the DMA stopped, then the DMA and the pixels at swath 4
+    case.command(OP_RECT_STOP)
+    case.restart()
+    case.poll(STATE, 1, 1)
+    case.rects_from(resume_rect, resume_rect + 2)
+    case.wait_ns(10000)
+    case.command(OP_PIX_GO, 0, resume_row + 8)
+    case.wait_pos(resume_row, 16)
+    case.poll(STATE, 3, 3, 20)
+    case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.command(OP_WAIT_GROUP, 0, resume_row + 7, 0, 20)
+
+    # The DMA goes on after the beats it has already sent
+    case.rects_from(len(case.rects), len(case.rects))
 
 # ----------------------------------------------------------------------------
 # Record back-pressure
@@ -1261,13 +1364,6 @@ def threshold_commit_while_stopped(case, table):
     case.swath_rows = 4
     case.commit_start()
 
-    def probes(swath):
-        img = {}
-        for y in range(4):
-            for k in range(12):
-                put(img, y, (13 + 83 * k + 7 * y + 29 * swath) % 1024, 120)
-        return img
-
     # Rectangles 100 cycles apart keep the DMA streaming long after the stop,
     # while the ring discards them
     gap = 100
@@ -1275,7 +1371,7 @@ def threshold_commit_while_stopped(case, table):
     first = case.pass_first_row
     for swath in range(6):
         rect = (full_width(0, 3, 1 + swath), None, gap)
-        case.add_swath([rect], probes(swath), tables=[[table]] * 4,
+        case.add_swath([rect], short_swath_probes(swath), tables=[[table]] * 4,
                        flags={1: MARKER_SWAP} if swath == 2 else None)
     case.stop_pass(2, 1, 0)
     case.marker_errors += 1
@@ -1286,7 +1382,7 @@ def threshold_commit_while_stopped(case, table):
     resume_rect = case.pass_first_rect
     resume_row = case.pass_first_row
     for swath in range(6, 8):
-        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], probes(swath),
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], short_swath_probes(swath),
                        tables=[[table]] * 4)
     for i in range(60):
         case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
@@ -1309,7 +1405,7 @@ def threshold_commit_while_stopped(case, table):
     case.command(OP_RECT_STOP)
     case.restart()
     case.poll(STATE, 1, 1)
-    case.command(OP_RECT_FROM, 0, resume_rect, resume_rect + 2)
+    case.rects_from(resume_rect, resume_rect + 2)
     case.wait_ns(10000)
     case.command(OP_PIX_GO, 0, resume_row + 8)
     case.wait_pos(resume_row, 16)
