@@ -103,3 +103,45 @@ added 1.1 ms, about 3 s at the bench's 300 to 400 us a second, is hidden by
 the spread from one run to the next on this shared machine. ``tall_swath``
 alone simulates 12.7 ms and takes 33 to 46 s, more than the 40 s that
 sign-off advises for all runs together.
+
+5 Start after ``presetn``
+=========================
+
+On fe32307 a destination took the start request of the register file alone,
+whose committed ENABLE ``presetn`` clears. An end stopped on a fault then
+started again on the commit that software repeats after ``presetn``. Commit
+97c7d27 also requires the end's own committed ENABLE to be clear, which such
+an end keeps set. The ``reset_apb`` run now begins with the case below, so the
+bench keeps its 12 runs.
+
+============ ================ ===========================================================
+Rule         Run              Case
+============ ================ ===========================================================
+Start        ``reset_apb``    ``pix_rst_n`` for 6 cycles in swaths of 4 rows while the
+                              rectangle DMA streams on, ``presetn`` for 3 cycles, then a
+                              new threshold table committed with ENABLE set. STATE must
+                              read 0 40 us later, and the DMA must not be held up. The
+                              ring is then restarted at swath 4.
+============ ================ ===========================================================
+
+The bench was run with ``+max_errors=100`` on the RTL of both commits, built
+with Verilator as sign-off builds it. The failing lines on fe32307 are listed
+below. The RTL of fe32307 with the ``cag_commit_dest`` of 97c7d27 passes, so
+the failure comes from the start rule and not from the union table.
+
+============ ================ =========== ===============================================================
+RTL          Run              Time, us    Result
+============ ================ =========== ===============================================================
+fe32307      ``reset_apb``    190.861     APB read of 018 gave 00000001, expected 00000000
+fe32307      ``reset_apb``    210.872     rectangle stream stuck at beat 54 of 78
+97c7d27      ``reset_apb``                BENCH PASS, 872 records
+============ ================ =========== ===============================================================
+
+On 97c7d27 ``signoff run --only design,bench,coverage -j 4`` gave PASS for all
+three, with 100 % of lines (1,109) and of branches (379). The case adds
+0.30 ms of simulated time (``reset_apb`` grows from 0.67 ms to 0.97 ms, the
+bench from 24.9 ms to 25.2 ms). Sign-off reported that the runs took 88 s and
+95 s in all in two runs with the case, against 82 s for the bench before it on
+the same machine. ``reset_apb`` itself took 3.7 s and 4.0 s instead of 2.2 s,
+and the rest is the spread of this shared machine, under which the unchanged
+``tall_swath`` took 36 s, 43 s and 48 s in the three runs.
