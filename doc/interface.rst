@@ -306,13 +306,14 @@ those words are cleared before they are used again.
 
 A commit carries a start request when it raises the committed ENABLE from 0 to
 1, against the ENABLE of the previous commit, which is 0 after ``presetn``. A
-start request starts each end whose own copy of ENABLE is 0, after a commit
-with ENABLE clear or a reset of its domain, so both ends start together after
-either. The rasterizer clears all 2,048
-mask words (2,048 ``ras_clk`` cycles) and then accepts rectangles for ring row
-0. The pixel end starts at the first swath start that arrives once the
-rasterizer end runs, and that swath is ring row 0. Rows before it are gated as
-don't-care.
+start request starts each end whose own copy of ENABLE is 0, after a commit with
+ENABLE clear or a reset of its domain, unless the other end holds a fault. An
+end holds a fault from a stop on a fault until its own copy of ENABLE is 0. The
+first start request after a commit with ENABLE clear therefore starts both ends
+together. The rasterizer clears all 2,048 mask words (2,048 ``ras_clk`` cycles)
+and then accepts rectangles for ring row 0. The pixel end starts at the first
+swath start that arrives once the rasterizer end runs, and that swath is ring
+row 0. Rows before it are gated as don't-care.
 
 The ring stops on any of these events, and each end that stops counts one in its
 half of RING_STOPS:
@@ -326,10 +327,11 @@ A commit with ENABLE clear stops both ends without counting. When ``presetn``
 abandons such a commit and only one domain has taken it, the other end runs on
 until the commit is repeated (section 2). A stopped end starts again only on a
 start request, so a commit that leaves ENABLE set, such as a new threshold
-table, never restarts it. An end that stopped on a fault keeps ENABLE set, so
-a commit repeated after ``presetn`` does not restart it either. A stopped ring is restarted by a commit with ENABLE
-clear and then one with ENABLE set, as *Otisco-CAG integration notes*,
-section 5.2, describes.
+table, never restarts it. A commit repeated after ``presetn`` does not restart a
+ring that stopped on a fault either, because the end that stopped on the fault
+keeps ENABLE set and holds the fault. A stopped ring is restarted by a commit
+with ENABLE clear and then one with ENABLE set, as *Otisco-CAG integration
+notes*, section 5.2, describes.
 
 6.5 Record FIFO and drops
 -------------------------

@@ -668,7 +668,7 @@ Level   Meaning
 alive   the end is out of reset, rising 4 cycles after its reset releases
         and falling only with its reset
 run     the end is running
-fault   the end stopped on a fault and has not been restarted
+fault   the end stopped on a fault and its committed ENABLE is still 1
 ======= ==================================================================
 
 The fall of alive is the only way a reset is seen by the other domain. It falls
@@ -685,7 +685,9 @@ pulse when it takes a commit with the start request while its own ENABLE is
 still 0. A start acts only on a stopped end. A threshold commit while the ring
 is stopped, a commit taken late after a destination reset, and a commit
 repeated after ``presetn`` to an end that stopped on a fault, which keeps its
-ENABLE at 1, therefore restart nothing.
+ENABLE at 1, therefore restart nothing. Nor does an end start while its peer's
+fault level is up, so after ``presetn`` and a reset of one domain the end that
+was reset does not start alone against a peer that stopped on the fault.
 On a start the rasterizer holds ``s_rect_tready`` low, clears
 all 2,048 mask words, sets K, R and its swath base to 0, and runs. During the
 clear C walks back to 0 one row per cycle, so its Gray code still changes one
