@@ -755,6 +755,9 @@ def reset_apb():
     # Commit repeated after presetn while a pixel reset has stopped the ring
     commit_after_presetn(case, new)
 
+    # The same after a rasterizer reset, with the pixel end holding a fault
+    commit_after_rasterizer_reset(case, old)
+
     # Swaths of 32 rows, with the SENT interrupt
     case.commit_stop()
     case.configure(32, old)
@@ -813,7 +816,7 @@ def reset_apb():
     case.stage_table(new)
     case.write(SWATH_ROWS, 32)
     case.write(CTRL, 1)
-    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00010000),
+    case.finish([(UNDERRUNS, 0), (LABEL_OVFS, 0), (RECT_ERRS, 0), (RING_STOPS, 0x00000001),
                  (FRAME_ERRS, 0), (STATE, 3),
                  (STATUS, SENT | COMMIT_DONE)])
     return case
@@ -823,9 +826,10 @@ def commit_after_presetn(case, table):
     """Pixel reset while the rectangle DMA streams on, then presetn and a new
     table committed with ENABLE set. presetn clears the register file's
     ENABLE, so the commit carries a start request, which the rasterizer must
-    ignore because it stopped with its own ENABLE set. The pixels go on
-    through swath 3, whose rows stay don't-care, and wait at swath 4, where
-    the ring restarts."""
+    ignore because it stopped with its own ENABLE set. The pixel end must not
+    arm either, since the rasterizer holds a fault. The pixels go on through
+    swath 3, whose rows stay don't-care, and wait at swath 4, where the ring
+    restarts."""
     gap = 100
     case.begin_pass()
     first = case.pass_first_row
@@ -881,6 +885,12 @@ def commit_after_presetn(case, table):
     case.command(OP_RECT_IDLE, 0, 0, 0, 20)
     case.read(RING_STOPS, 0x00010000)
 
+    # An armed pixel end would stop on this reset and count it. The reset
+    # also clears the rasterizer half of RING_STOPS.
+    case.command(OP_RESET, RAS_DOMAIN, 6)
+    case.wait_ns(4000)
+    case.read(RING_STOPS, 0x00000000)
+
     # Restart with the DMA stopped, then the DMA and the pixels at swath 4
     case.command(OP_RECT_STOP)
     case.restart()
@@ -894,6 +904,78 @@ def commit_after_presetn(case, table):
     case.command(OP_WAIT_GROUP, 0, resume_row + 7, 0, 20)
 
     # The DMA goes on after the beats it has already sent
+    case.rects_from(len(case.rects), len(case.rects))
+
+
+def commit_after_rasterizer_reset(case, table):
+    """Rasterizer reset while the rectangle DMA streams on, then presetn and
+    a new table committed with ENABLE set. The reset clears the rasterizer's
+    own ENABLE, so the start request reaches it, but the pixel end stopped
+    on a fault, and no end starts while the other holds one. The rasterizer
+    must go on discarding rectangles, and the ring restarts at swath 2."""
+    gap = 100
+    case.restart()
+    case.begin_pass()
+    first = case.pass_first_row
+    for swath in range(2):
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], short_swath_probes(swath))
+    case.launch(lead_ns=8000)
+
+    # The DMA streams on with the rectangles of later swaths
+    case.begin_pass()
+    resume_rect = case.pass_first_rect
+    resume_row = case.pass_first_row
+    for swath in range(2, 4):
+        case.add_swath([(full_width(0, 3, 1 + swath), None, gap)], short_swath_probes(swath),
+                       tables=[[table]] * 4)
+    for i in range(40):
+        case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
+    case.command(OP_RECT_GO, 0, len(case.rects))
+
+    # Rasterizer reset once the records of swath 1 are out
+    case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.command(OP_WAIT_GROUP, 0, first + 7, 0, 20)
+    case.command(OP_RESET, RAS_DOMAIN, 6)
+    case.poll(STATE, 0, 3, 20)
+    case.wait_ns(4000)
+    case.read(RING_STOPS, 0x00000001)
+
+    # presetn, then the new table committed with ENABLE set
+    case.command(OP_RESET, APB_DOMAIN, 3)
+    case.read(STATE, 0)
+    case.command(OP_RECT_IDLE, 0, 0, 0, 100)
+    case.stage_table(table)
+    case.write(CTRL, 1)
+    taken = len(case.rects) + case.resent
+    for i in range(32):
+        case.add_rect(full_width(0, 3, 1 + i % 15), tlast=True, gap=gap)
+    case.command(OP_RECT_GO, 0, len(case.rects))
+    case.write(COMMIT, 1)
+    case.poll(COMMIT, 0, 1)
+
+    # Beats come every 101 cycles, so 4 are due within 8 us unless a mask
+    # clear holds s_rect_tready low. A start would end in a stop on the
+    # pixel end's fault some 34 us after the commit.
+    case.wait_ns(8000)
+    case.command(OP_RECT_WAIT, 0, taken + 4, 0, 2)
+    for _ in range(8):
+        case.read(STATE, 0)
+        case.read(RING_STOPS, 0x00000001)
+        case.wait_ns(5000)
+    case.command(OP_RECT_IDLE, 0, 0, 0, 20)
+
+    # Restart with the DMA stopped, then the DMA and the pixels at swath 2
+    case.command(OP_RECT_STOP)
+    case.restart()
+    case.poll(STATE, 1, 1)
+    case.rects_from(resume_rect, resume_rect + 2)
+    case.wait_ns(10000)
+    case.command(OP_PIX_GO, 0, resume_row + 8)
+    case.wait_pos(resume_row, 16)
+    case.poll(STATE, 3, 3, 20)
+    case.command(OP_PIX_IDLE, 0, 0, 0, 100)
+    case.command(OP_WAIT_GROUP, 0, resume_row + 7, 0, 20)
+    case.read(RING_STOPS, 0x00000001)
     case.rects_from(len(case.rects), len(case.rects))
 
 # ----------------------------------------------------------------------------
