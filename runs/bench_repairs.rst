@@ -145,3 +145,61 @@ bench from 24.9 ms to 25.2 ms). Sign-off reported that the runs took 88 s and
 the same machine. ``reset_apb`` itself took 3.7 s and 4.0 s instead of 2.2 s,
 and the rest is the spread of this shared machine, under which the unchanged
 ``tall_swath`` took 36 s, 43 s and 48 s in the three runs.
+
+6 Start while the other end holds a fault
+=========================================
+
+On 97c7d27 an end took a start request while the other end held a fault.
+``ras_rst_n`` clears the rasterizer's own ENABLE, so after a ring stopped by
+that reset a commit repeated after ``presetn`` started the rasterizer. It held
+``s_rect_tready`` low for the mask clear and then stopped again on the pixel
+end's fault level, counting a ring stop that nothing had caused. After
+``pix_rst_n`` the pixel end armed in the same way. Commit d41da12 refuses a
+start while the other end's fault level is up, and a commit with ENABLE clear
+ends the fault. The cases below are placed in ``reset_apb``, so the bench
+keeps its 12 runs.
+
+============ ================ ===========================================================
+Rule         Run              Case
+============ ================ ===========================================================
+Start        ``reset_apb``    the case of section 5 with ``ras_rst_n`` for 6 cycles
+                              before the restart. RING_STOPS must then read 0, since the
+                              reset clears the rasterizer half and an armed pixel end
+                              would stop on it and count one.
+Start        ``reset_apb``    ``ras_rst_n`` for 6 cycles after two swaths of 4 rows while
+                              the rectangle DMA streams on, ``presetn`` for 3 cycles,
+                              then a new threshold table committed with ENABLE set.
+                              4 of the beats given to the DMA at the commit must be taken
+                              within 10 us, and STATE and RING_STOPS must read 0 and
+                              00000001 every 5 us for 40 us. The ring is then restarted
+                              at swath 2.
+============ ================ ===========================================================
+
+The bench was run with ``+max_errors=100`` on the RTL of both commits, built
+with Verilator as sign-off builds it. The first case fails on 97c7d27 and
+carries its extra count into the second, so the second was also run with the
+``ras_rst_n`` pulse of the first left out. The failing lines on 97c7d27 are
+listed below.
+
+============ ================ =========== ===============================================================
+RTL          Case             Time, us    Result
+============ ================ =========== ===============================================================
+97c7d27      first            206.261     APB read of 034 gave 00000001, expected 00000000
+97c7d27      second, alone    450.072     only 124 rectangles taken, expected 128
+97c7d27      second, alone    476.501     APB read of 034 gave 00010001, expected 00000001
+d41da12      both                         BENCH PASS, 1,064 records
+============ ================ =========== ===============================================================
+
+Two variants of the ``cag_gate`` of d41da12 were run on ``reset_apb`` and
+``reset_ras``. With the pixel end armed despite the rasterizer's fault,
+``reset_apb`` fails at 206.261 us and ``reset_ras`` passes, so the first case is
+the only one that holds that term. With the pixel end's fault ended only by a
+start, both runs fail, ``reset_apb`` first at 596.821 us, where the restart of
+the second case never sees STATE bit 0 rise.
+
+On d41da12 ``signoff run --only design,bench,coverage -j 4`` gave PASS for all
+three, with 100 % of lines (1,109) and of branches (379). The cases add 0.29 ms
+of simulated time (``reset_apb`` grows from 0.97 ms to 1.26 ms, the bench from
+25.2 ms to 25.5 ms). Sign-off reported that the runs took 101 s and 87 s in
+all in two runs, with 4.4 s and 5.8 s for ``reset_apb`` and 54 s and 38 s for
+the unchanged ``tall_swath``.
