@@ -679,10 +679,10 @@ domain.
 
 The register file keeps the ENABLE of the last commit, cleared by ``presetn``.
 A commit that raises it from 0 to 1 carries a start request, a staging bit held
-with the others while the request is up. The committed ENABLE level and a
-start pulse reach each end through its commit destination, which gives the
-pulse when it takes a commit with the start request while its own ENABLE is
-still 0. A start acts only on a stopped end. A threshold commit while the ring
+with the others while the request is up and, like them, not reset. The
+committed ENABLE level and a start pulse reach each end through its commit
+destination, which gives the pulse when it takes a commit with the start
+request while its own ENABLE is still 0. A start acts only on a stopped end. A threshold commit while the ring
 is stopped, a commit taken late after a destination reset, and a commit
 repeated after ``presetn`` to an end that stopped on a fault, which keeps its
 ENABLE at 1, therefore restart nothing. Nor does an end start while its peer's

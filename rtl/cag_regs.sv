@@ -358,16 +358,23 @@ module cag_regs
   // Start request
   // A commit asks a stopped end to start only when it raises the committed
   // ENABLE, so that a commit made for another purpose never restarts a
-  // stopped ring.
+  // stopped ring. The request bit is staged like the values it goes with:
+  // not reset, so that a destination that takes a commit abandoned by
+  // presetn takes its start request too. The committed ENABLE is reset, so
+  // that the commit repeated after presetn carries a start request again.
   logic committed_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_enable <= 1'b0;
-      stage_start      <= 1'b0;
     end else if (write_commit) begin
       committed_enable <= stage_enable;
-      stage_start      <= stage_enable & ~committed_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_commit) begin
+      stage_start <= stage_enable & ~committed_enable;
     end
   end
 
