@@ -62,7 +62,8 @@ domains keep running on their own copies of the configuration.
   accepted and gated as don't-care. The ring must be restarted (section 6.4).
 * ``presetn`` alone: the data path runs on its committed copies. STATUS,
   IRQ_MASK and any pending commit request are cleared. A commit in progress is
-  abandoned, and the destination domains may or may not have taken it.
+  abandoned, and the destination domains may or may not have taken it. A
+  domain that takes it takes all of it, its start request included.
   Counters are not lost, because they live in their source domains.
 
 A commit pending when a destination domain is reset is taken by that domain
@@ -155,11 +156,11 @@ with no idle cycle, and ``s_pix_tvalid`` may fall at any beat.
 
 The block frames rows by counting 512 accepted beats. A beat whose ``tuser[0]``
 or ``tlast`` disagrees with that count is counted in FRAME_ERRS and the count
-is kept. A beat that breaks both rules counts once in FRAME_ERRS. A swath has
-SWATH_ROWS rows, counted from a beat that carries
+is kept. A swath has SWATH_ROWS rows, counted from a beat that carries
 ``tuser[1]``. A row start with ``tuser[1]`` where the count expects none, or
 without it where the count expects a new swath, is counted in FRAME_ERRS and
-stops the mask ring (section 6.4). While the ring is stopped the block takes the
+stops the mask ring (section 6.4). A beat counts once in FRAME_ERRS, however
+many of these rules it breaks. While the ring is stopped the block takes the
 next beat 0 that carries ``tuser[1]`` as a swath start and restarts its count
 there.
 
@@ -280,7 +281,8 @@ leave before those that close at a later row end. A ring stop (section 6.4)
 ends the swath early: defects close at the end of the row in which the stop
 occurred, and pixels after the stop are never defect pixels. A stop that takes
 effect between two rows closes the open defects at once, and their records
-leave without waiting for another row.
+leave without waiting for another row. Their records may leave mixed with those
+of the row end before the stop.
 
 6.3 Mask ring
 -------------
