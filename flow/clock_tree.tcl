@@ -418,9 +418,28 @@ proc build_tree {clock mux} {
       hang $items $gate_net
       lappend level_two [item_of [$gate findITerm CLK]]
     } elseif {[fits $items $count $::trunk_wire]} {
-      set inst [new_node $::tree_buffer "${prefix}_l[incr ::trunk_count]" $gx $gy]
-      hang $items [[$inst findITerm X] getNet]
-      hang [list [item_of [$inst findITerm A]]] $gate_net
+      # The leaves are shared by direction among buffers beside the gate,
+      # each within gate_wire or the reach of its farthest leaf. One buffer
+      # over a spread of 950 um routed at 0.69 ns and 0.79 ns slew at ss,
+      # far above its estimate, and ended the tree late.
+      set reach 0.0
+      foreach item $items {
+        set reach [expr {max($reach, [spanning_length $gx $gy [list $item]])}]
+      }
+      for {set parts 1} {$parts < [llength $items]} {incr parts} {
+        set longest 0.0
+        foreach group [sectors $gx $gy $items $parts] {
+          set longest [expr {max($longest, [spanning_length $gx $gy $group])}]
+        }
+        if {$longest <= max($::gate_wire, $reach + 50.0)} break
+      }
+      set starts {}
+      foreach group [sectors $gx $gy $items $parts] {
+        set inst [new_node $::tree_buffer "${prefix}_l[incr ::trunk_count]" $gx $gy]
+        hang $group [[$inst findITerm X] getNet]
+        lappend starts [item_of [$inst findITerm A]]
+      }
+      hang $starts $gate_net
       lappend own_lines [item_of [$gate findITerm CLK]]
     } else {
       set items [build_level $items $prefix 1]
