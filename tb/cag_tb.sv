@@ -44,6 +44,7 @@ module cag_tb;
   localparam logic [7:0] OP_RECT_STOP   = 8'h17;
   localparam logic [7:0] OP_RECT_FROM   = 8'h18;
   localparam logic [7:0] OP_SHIFT       = 8'h19;
+  localparam logic [7:0] OP_RESET_AFTER = 8'h1A;
 
   // Register offsets used by the bench itself
   localparam logic [11:0] ADDR_IRQ_MASK = 12'h014;
@@ -636,6 +637,9 @@ module cag_tb;
   // APB master
   // ==========================================================================
 
+  // Edge that ended the last access
+  realtime apb_end_time = 0;
+
   // In test mode the APB domain runs from shift_clk, and its reset pin is
   // held released inside the block.
   task automatic apb_edge();
@@ -681,6 +685,7 @@ module cag_tb;
         break;
       end
     end
+    apb_end_time = $realtime;
     #1;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -721,6 +726,7 @@ module cag_tb;
     logic [31:0] rdata;
     logic        err;
     realtime     deadline;
+    realtime     moment;
     logic [31:0] value;
     pc = 0;
     forever begin
@@ -889,6 +895,20 @@ module cag_tb;
         OP_RESET_NS: begin
           @(posedge pclk);
           #(real'(c) / 1000.0);
+          assert_pin(a[1:0]);
+          #(real'(b) / 1000.0);
+          release_pin(a[1:0]);
+        end
+
+        // Pulse timed from the edge that ended the last APB access. One due
+        // before the op is reached fails rather than land late.
+        OP_RESET_AFTER: begin
+          moment = apb_end_time + real'(c) / 1000.0;
+          if (moment < $realtime) begin
+            fail($sformatf("reset pulse due %0.3f ns after the last APB access, too early", real'(c) / 1000.0));
+          end else begin
+            #(moment - $realtime);
+          end
           assert_pin(a[1:0]);
           #(real'(b) / 1000.0);
           release_pin(a[1:0]);

@@ -73,6 +73,7 @@ OP_RESET_NS   = 0x16
 OP_RECT_STOP  = 0x17
 OP_RECT_FROM  = 0x18
 OP_SHIFT      = 0x19
+OP_RESET_AFTER = 0x1A
 
 # Row flags, placed at bit 24 of a row descriptor
 NO_ROW_START    = 0x02
@@ -206,6 +207,12 @@ class Case:
         """Reset pin low for width_ns, phase_ns after a pclk rising edge."""
         self.command(OP_RESET_NS, domain, int(width_ns * 1000), int(phase_ns * 1000))
         self.time_ns += 40 + phase_ns + width_ns
+
+    def reset_after_access(self, domain, width_ns, delay_ns):
+        """Reset pin low for width_ns, delay_ns after the pclk edge that
+        ended the last APB access."""
+        self.command(OP_RESET_AFTER, domain, int(width_ns * 1000), int(delay_ns * 1000))
+        self.time_ns += delay_ns + width_ns
 
     # Streams -----------------------------------------------------------------
 
