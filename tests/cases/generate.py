@@ -757,7 +757,14 @@ def reset_apb():
     case = Case("reset_apb", seed=41)
     old = uniform_table(60, 60)
     new = uniform_table(50, 50)
-    start_case(case, 4, old, noise=45)
+    case.noise = 45
+    case.read(ID, ID_VALUE)
+    case.read(STATE, 0)
+
+    # presetn across the commit of a first start
+    start_cut_by_presetn(case, old)
+    case.configure(4, old)
+    case.commit_start()
 
     # Commit repeated after presetn while a pixel reset has stopped the ring
     commit_after_presetn(case, new)
@@ -827,6 +834,48 @@ def reset_apb():
                  (FRAME_ERRS, 0), (STATE, 3),
                  (STATUS, SENT | COMMIT_DONE)])
     return case
+
+
+def start_cut_by_presetn(case, table):
+    """presetn for 80 ns from 1.5 to 97.5 ns after the pclk edge that ends
+    the COMMIT write of a first start, in steps of 3 ns. A destination that
+    took the abandoned commit took its start request too, so the commit
+    repeated after presetn must leave both ends running. Each step ends with
+    a commit with ENABLE clear, so the next commit is a first start again."""
+    for step in range(33):
+        offset_ns = 1.5 + 3 * step
+
+        # First start, cut by presetn
+        case.configure(2, table)
+        case.write(CTRL, 1)
+        case.write(COMMIT, 1, start=True)
+        case.reset_after_access(APB_DOMAIN, 80, offset_ns)
+
+        # BUSY holds while an acknowledge of the abandoned commit is up, but
+        # both are down well before the first access after presetn ends
+        case.read(COMMIT, 0)
+
+        # Commit repeated
+        case.write(COMMIT, 1)
+        case.poll(COMMIT, 0, 1, 2)
+        case.read(STATUS, COMMIT_DONE)
+        case.table = table
+
+        # Mask clear, then one swath with no care area
+        case.begin_pass()
+        case.add_swath([full_width(0, 1, 0)], rows=2)
+        case.command(OP_RECT_GO, 0, len(case.rects))
+        case.wait_ns(2300 * RAS_NS)
+        case.read(STATE, 1, 1)
+        case.command(OP_PIX_GO, 0, len(case.rows))
+        case.command(OP_PIX_IDLE, 0, 0, 0, 20)
+        case.read(STATE, 3)
+        case.read(RING_STOPS, 0)
+        case.read(STATUS, COMMIT_DONE)
+
+        # Ring stopped
+        case.commit_stop()
+        case.poll(STATE, 0, 3, 2)
 
 
 def commit_after_presetn(case, table):
