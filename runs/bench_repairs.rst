@@ -203,3 +203,90 @@ of simulated time (``reset_apb`` grows from 0.97 ms to 1.26 ms, the bench from
 25.2 ms to 25.5 ms). Sign-off reported that the runs took 101 s and 87 s in
 all in two runs, with 4.4 s and 5.8 s for ``reset_apb`` and 54 s and 38 s for
 the unchanged ``tall_swath``.
+
+7 Start request cut by ``presetn``
+==================================
+
+On c2a994f ``presetn`` cleared the staging bit that carries the start request,
+although the other staging bits are not reset. A destination whose request
+synchronizer had already sampled the commit request took the abandoned commit
+with ENABLE 1 and no start pulse. The commit repeated after ``presetn`` then
+found that end's own ENABLE at 1 and did not start it, so the ring never ran,
+with no RING_STOPS count and no STATUS.RING_STOP. Commit c7703e3 keeps the
+start request through ``presetn``. The case below now begins ``reset_apb``, so
+the bench keeps its 12 runs. It needs the new script operation RESET_AFTER,
+which times a reset pulse from the ``pclk`` edge that completed the last APB
+access, because RESET_NS counts from the next edge.
+
+============ ================ ===========================================================
+Rule         Run              Case
+============ ================ ===========================================================
+Start        ``reset_apb``    33 first starts on swaths of 2 rows. ``presetn`` is low
+                              for 80 ns from 1.5 to 97.5 ns after the ``pclk`` edge that
+                              completes the COMMIT write, in steps of 3 ns. COMMIT.BUSY
+                              must then read 0, and the commit repeated with the staging
+                              ENABLE still set must end with COMMIT_DONE. STATE must read
+                              bit 0 set 2,300 ``ras_clk`` cycles later and 3 after one
+                              swath of two rows, with RING_STOPS 0 and STATUS holding
+                              COMMIT_DONE alone. A commit with ENABLE clear stops the
+                              ring before the next offset.
+============ ================ ===========================================================
+
+The bench of commit d4f879c was run with the ``cag_regs`` of c2a994f in a copy
+outside the repository, where sign-off finds no lock to compare, and gave the
+lines below.
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 2 s
+   FAIL  bench        17 of 18 items passed, 32 s
+           fail run/test=reset_apb: BENCH FAIL at 106.541 us reset_apb: APB read
+           of 018 gave 00000001, expected 00000003 under mask ffffffff
+
+The bench binary that sign-off built there was then run on ``reset_apb`` with
+``+max_errors=100``. It failed at 15 of the 33 offsets and passed at 1.5 ns,
+37.5 ns and from 46.5 ns on. At 4.5 and 10.5 ns STATE read 00000001 after the
+swath, so the pixel end never started. At 7.5 ns, from 13.5 to 34.5 ns and at
+40.5 and 43.5 ns STATE read 00000000 at both reads, and the rasterizer took the
+swath's rectangle 61 or 64 ``ras_clk`` cycles after the first commit, which a
+stopped rasterizer does at once. The bench of 90c1c10, without the case, passes
+on the same RTL.
+
+A copy of the bench outside the repository printed each capture of a commit
+destination. On c2a994f the pixel destination took the abandoned commit without
+its start request at every offset from 4.5 to 25.5 ns, capturing 26 ns after
+the edge, and the rasterizer destination at 7.5 ns, from 13.5 to 34.5 ns and at
+40.5 and 43.5 ns, capturing 36 or 44 ns after it. On c7703e3 every one of these
+captures carried the start request.
+
+============ ================ =========== ===============================================================
+RTL          Run              Time, us    Result
+============ ================ =========== ===============================================================
+c2a994f      ``reset_apb``    106.541     APB read of 018 gave 00000001, expected 00000003
+c2a994f      ``reset_apb``    147.541     APB read of 018 gave 00000000, expected 00000001 under mask
+                                          00000001
+c7703e3      ``reset_apb``                BENCH PASS, 1,064 records
+============ ================ =========== ===============================================================
+
+On the RTL of c7703e3, which main still carries, ``signoff run --only
+lock,design,bench -j 4`` gave PASS for all three in both of two runs. The case
+adds 1.76 ms of simulated time (``reset_apb`` grows from 1.26 ms to 3.02 ms, the
+bench from 26.0 ms to 27.7 ms). Two runs of each bench, one after the other on
+this shared machine, gave the times below.
+
+======================== =============== ===============
+Figure                   90c1c10         d4f879c
+======================== =============== ===============
+``reset_apb``            1.7 s, 3.1 s    4.5 s, 7.4 s
+runs in all              35 s, 50 s      43 s, 50 s
+bench check              30 s, 38 s      36 s, 39 s
+======================== =============== ===============
+
+At the same simulation speed the case costs 2.4 to 4.3 s. Sign-off now notes
+that the runs took over 40 s in all, as it did for the bench of 90c1c10 in the
+busier second run. The simulations have zero delay, so a synchronizer never
+goes metastable, and the half-nanosecond offsets never meet a clock edge. The
+pixel window was crossed only with ``pix_clk`` sampling 2 ns after the ``pclk``
+edge, one of its three phases against ``pclk``, and the rasterizer window at
+both of its phases. These phases follow from the lengths of the steps and are
+not set by the case. Coverage, gate-level simulation and mutants were not run.
