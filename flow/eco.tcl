@@ -131,6 +131,11 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
+# Late clock branches
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] late_branches.tcl]
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Repair estimates only the nets it changes, from their placement, and

@@ -49,7 +49,7 @@ ECO_OBJECTS := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco
 ECO_ROUND1  := $(ECO_RESULTS)/5_4_eco_1.odb
 
 $(ECO_ROUND1): $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl flow/corner_rc.tcl \
-               flow/flow.sdc | views
+               flow/late_branches.tcl flow/clock_tree.tcl flow/flow.sdc | views
 	ECO_ODB=$(ECO_SOURCE)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_STEM=5_4_eco_1 ECO_OUT=$@ \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1

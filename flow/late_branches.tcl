@@ -1,0 +1,53 @@
+# ============================================================================
+# late_branches.tcl : routed clock branches back to full drive
+# ============================================================================
+
+# The trees were evened out on placement estimates, with delay cells and
+# slower masters on the branches that ended early. Routed, some of those
+# branches end latest: on one pix_clk branch a buf_8 line and a buf_8 node
+# took 0.57 and 0.70 ns at ss and set the insertion at 3.55 ns against the
+# limit of 3.5. Every tree buffer on a branch that ends past the goal goes
+# back to the tree's own master, top down, until the tree's latest sink
+# meets the goal or no such buffer is left. The goal keeps 0.2 ns of the
+# limit for the rerouted nets. Arrivals carry the SDC's 5% late derate and
+# are read with test_mode held at 0, so that each tree shows its own clock.
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+set clock_goal [expr {3.30 * 1.05}]
+set clock_swaps 0
+set_case_analysis 0 [get_ports test_mode]
+
+foreach mux_name {u_pix_clk_mux/u_mux u_ras_clk_mux/u_mux u_pclk_mux/u_mux} {
+  set mux [[ord::get_db_block] findInst $mux_name]
+  set start [tree_latest $mux]
+  for {set round 0} {$round < 8} {incr round} {
+    if {[tree_latest $mux] <= $clock_goal} break
+    set swapped 0
+    set frontier [node_inputs $mux]
+    while {[llength $frontier]} {
+      set next {}
+      foreach input $frontier {
+        if {[latest_below $input] <= $clock_goal} continue
+        set inst [$input getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^clkbuf_(?!pad)} [$inst getName]] && $master ne $::tree_buffer
+            && [regexp {__(clk)?buf_\d+$} $master]} {
+          set kept [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [[ord::get_db] findMaster $::tree_buffer]
+          $inst setDoNotTouch $kept
+          incr swapped
+        }
+        lappend next {*}[node_inputs $inst]
+      }
+      set frontier $next
+    }
+    if {!$swapped} break
+    incr clock_swaps $swapped
+  }
+  utl::info FLW 986 [format "%-22s latest sink %.3f ns, %.3f before, goal %.3f (derated)" \
+    $mux_name [tree_latest $mux] $start $clock_goal]
+}
+
+unset_case_analysis [get_ports test_mode]
+utl::info FLW 987 "$clock_swaps tree buffers back on $::tree_buffer"
