@@ -12,10 +12,8 @@ change of the layout.
 | `otisco_cag_shift_ss.lib`, `_tt`, `_ff` | timing model of mode `shift` at the same corners: the scan ports and the shift clock's latency |
 | `otisco_cag.lef` | abstract of the block: outline, pins and obstructions |
 
-The copies here come from the layout of run e4 (runs/input_buffers_e3.rst),
-the post-route repair with the SRAM input-buffer rule of `flow/eco.tcl` as
-of the commit that adopted it. The
-sign-off configuration compares them with the ones just built (check
+The copies here come from the layout of run rel3 (runs/release_1.0.1.rst),
+the flow and post-route repair of commit da7ca94. The sign-off configuration compares them with the ones just built (check
 `rebuilt`), so a layout that changes them without a new copy here fails
 sign-off. The GDS, netlist and SPEF files are built by `make handoff` but
 are too large to commit.
