@@ -365,6 +365,11 @@ foreach entry [lsort -integer -index 0 $numbered] {
 set ::env(SETUP_SLACK_MARGIN) 0.15
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# Setup repair upsizes a cell without looking back at its driver: in run
+# rel3 an o2111ai_4 left 0.80 ns of slew on the o21ai_0 that drives it, so
+# the design repair runs once more on what timing repair changed.
+repair_design_helper
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
 

@@ -45,9 +45,38 @@ foreach mux_name {u_pix_clk_mux/u_mux u_ras_clk_mux/u_mux u_pclk_mux/u_mux} {
     if {!$swapped} break
     incr clock_swaps $swapped
   }
-  utl::info FLW 986 [format "%-22s latest sink %.3f ns, %.3f before, goal %.3f (derated)" \
+  utl::info FLW 990 [format "%-22s latest sink %.3f ns, %.3f before, goal %.3f (derated)" \
     $mux_name [tree_latest $mux] $start $clock_goal]
 }
 
+# A slower master on a long routed line can also break the slew limit at
+# its loads: a buf_6 over 1.07 mm with 29 antenna diodes to an SRAM clock
+# leaf gave 0.77 ns at ss against 0.75. A tree buffer whose net has a load
+# above 0.60 ns goes back to the tree's own master as well.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set slew_swaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^clkbuf_(?!pad)} [$inst getName]] || $master eq $::tree_buffer
+      || ![regexp {__(clk)?buf_\d+$} $master]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [load_slew $net] <= 0.60} continue
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $::tree_buffer]
+  $inst setDoNotTouch $kept
+  incr slew_swaps
+}
+
 unset_case_analysis [get_ports test_mode]
-utl::info FLW 987 "$clock_swaps tree buffers back on $::tree_buffer"
+utl::info FLW 991 "$clock_swaps tree buffers back on $::tree_buffer on late branches,\
+  $slew_swaps over the slew goal"
