@@ -51,8 +51,11 @@ foreach mux_name {u_pix_clk_mux/u_mux u_ras_clk_mux/u_mux u_pclk_mux/u_mux} {
 
 # A slower master on a long routed line can also break the slew limit at
 # its loads: a buf_6 over 1.07 mm with 29 antenna diodes to an SRAM clock
-# leaf gave 0.77 ns at ss against 0.75. A tree buffer whose net has a load
-# above 0.60 ns goes back to the tree's own master as well.
+# leaf gave 0.77 ns at ss against 0.75. Such a buffer, with a load above
+# 0.70 ns, takes the weakest master of the ladder below that brings its
+# loads within that, so that its branch ends as little earlier as it can:
+# buf_16 in place of a buf_4 on one line took a gated bank 0.2 ns earlier
+# and the pix_clk skew to 0.603 ns.
 proc load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -63,17 +66,30 @@ proc load_slew {net} {
   return $worst
 }
 
+set slew_ladder {
+  sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+set slew_goal  0.70
 set slew_swaps 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^clkbuf_(?!pad)} [$inst getName]] || $master eq $::tree_buffer
       || ![regexp {__(clk)?buf_\d+$} $master]} continue
   set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL" || [load_slew $net] <= 0.60} continue
+  if {$net eq "NULL"} continue
+  set before [load_slew $net]
+  if {$before <= $slew_goal} continue
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $::tree_buffer]
+  set rank [lsearch $slew_ladder $master]
+  foreach candidate [lrange $slew_ladder [expr {$rank + 1}] end] {
+    $inst swapMaster [[ord::get_db] findMaster $candidate]
+    if {[load_slew $net] <= $slew_goal} break
+  }
   $inst setDoNotTouch $kept
+  utl::info FLW 992 [format "%-24s %s to %s, load slew %.3f to %.3f ns" [$inst getName] \
+    $master [[$inst getMaster] getName] $before [load_slew $net]]
   incr slew_swaps
 }
 
