@@ -78,8 +78,8 @@ foreach inst [[ord::get_db_block] getInsts] {
       || ![regexp {__(clk)?buf_\d+$} $master]} continue
   set net [[$inst findITerm X] getNet]
   if {$net eq "NULL"} continue
-  set before [load_slew $net]
-  if {$before <= $slew_goal} continue
+  set slew_before [load_slew $net]
+  if {$slew_before <= $slew_goal} continue
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   set rank [lsearch $slew_ladder $master]
@@ -89,7 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   $inst setDoNotTouch $kept
   utl::info FLW 992 [format "%-24s %s to %s, load slew %.3f to %.3f ns" [$inst getName] \
-    $master [[$inst getMaster] getName] $before [load_slew $net]]
+    $master [[$inst getMaster] getName] $slew_before [load_slew $net]]
   incr slew_swaps
 }
 
