@@ -42,11 +42,14 @@ $(ECO_SPEF_DIR)/fast.spef $(ECO_SPEF_DIR)/typical.spef: $(ECO_SPEF_DIR)/slow.spe
 # Round 1 repairs the routed database on its corner extraction. Rerouting,
 # antenna diodes and the estimates of the nets it changes leave some slew
 # and setup misses that only the extraction of its result shows, so round 2
-# runs the same repair again on round 1's database and extraction. The
+# runs the same repair again on round 1's database and extraction, and
+# round 3 on round 2's. In rel3 the SRAM input buffer of round 2 and the
+# rerouting after it left a feature SRAM's chip select 41 ps short at ss. The
 # repaired database stands in for the routed one of variant eco, so that the
 # flow's own fill, report and GDS steps finish it unchanged.
 ECO_OBJECTS := $(WORK_HOME)/objects/sky130hd/otisco_cag/eco
 ECO_ROUND1  := $(ECO_RESULTS)/5_4_eco_1.odb
+ECO_ROUND2  := $(ECO_RESULTS)/5_4_eco_2.odb
 
 $(ECO_ROUND1): $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl flow/corner_rc.tcl \
                flow/late_branches.tcl flow/clock_tree.tcl flow/flow.sdc | views
@@ -54,10 +57,15 @@ $(ECO_ROUND1): $(ECO_SOURCE)/6_final.odb $(ECO_SPEFS) flow/eco.tcl flow/corner_r
 	  ECO_STEM=5_4_eco_1 ECO_OUT=$@ \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_1
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_ROUND1)
+$(ECO_ROUND2): $(ECO_ROUND1)
 	ECO_ODB=$(ECO_ROUND1) ECO_SPEF_DIR=$(ECO_OBJECTS)/5_4_eco_1_rc \
 	  ECO_STEM=5_4_eco_2 ECO_OUT=$@ \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_2
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_ROUND2)
+	ECO_ODB=$(ECO_ROUND2) ECO_SPEF_DIR=$(ECO_OBJECTS)/5_4_eco_2_rc \
+	  ECO_STEM=5_4_eco_3 ECO_OUT=$@ \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_3
 
 $(ECO_RESULTS)/5_route.sdc: $(ECO_RESULTS)/5_route.odb
 
