@@ -2281,21 +2281,21 @@ MACRO otisco_cag
   END VPWR
   OBS
     LAYER nwell ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER pwell ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER li1 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER met1 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER met2 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER met3 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER met4 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
     LAYER met5 ;
-     RECT  0 0 2163.31 2205.92 ;
+     RECT  0 0 2163.775 2205.92 ;
   END
 END otisco_cag
 END LIBRARY
