@@ -281,13 +281,11 @@ Total                                              3 %     54 mV
 after the post-route repair. Each timing view is written in an OpenROAD
 session of its own corner and mode, and each SDC in a session of its own mode
 on the hand-off netlist and its ss parasitics. The Liberty views and the
-abstract committed in ``views/`` come from the layout of run r7, which gave
-SIGNOFF PASS, and sign-off holds the ones just built equal to them.
+abstract committed in ``views/`` come from the layout of run rel3, and
+sign-off holds the ones just built equal to them.
 
-Release 1.0 is commit 8a40740. Its hand-off folder was built by run rel1, one
-``make signoff`` on a clean clone of that commit, whose databases equal those
-of run r8 byte for byte and whose views equal r7's, so the runs named below
-give the same files.
+Release 1.0.1 is commit cb4cc37. Its hand-off folder was built by run
+rel3, and every file in it comes from that run's layout.
 
 8.1 Files
 ---------
@@ -308,53 +306,53 @@ ff is an estimate, and the table marks the files where that applies.
    * - ``otisco_cag.gds``
      - the block's layout with the SRAM macros
      - ``make handoff``
-     - r8
+     - rel3
    * - ``otisco_cag.lef``
      - the abstract, with signal pins on met2 and met3 and supply pins on met5
      - ``make handoff``
-     - r7
+     - rel3
    * - ``otisco_cag_ss.lib``, ``_tt``, ``_ff``
      - the timing model of ``func`` at ss (1.60 V, 100 C), tt (1.80 V, 25 C)
        and ff (1.95 V, -40 C), with its clock latencies. Arcs through an
        SRAM are estimates at ss and ff.
      - ``make handoff``
-     - r7
+     - rel3
    * - ``otisco_cag_shift_ss.lib``, ``_tt``, ``_ff``
      - the timing model of ``shift`` at the same corners, whose ``shift_clk``
        arcs time the scan ports. Arcs through an SRAM are estimates at ss and
        ff.
      - ``make handoff``
-     - r7
+     - rel3
    * - ``otisco_cag.v``
      - the scan-inserted netlist
      - ``make handoff``
-     - r8
+     - rel3
    * - ``scan_chains.txt``
      - the order and length of the eight scan chains
      - ``make handoff``
-     - r8
+     - rel3
    * - ``otisco_cag_ss.spef``, ``_tt``, ``_ff``
      - the parasitics, extracted with the kit's calibre rules of the corner
        (maximum RC at ss, nominal at tt, minimum at ff) and its nominal cut
        resistances
      - ``make handoff``
-     - r8
+     - rel3
    * - ``otisco_cag_func.sdc``, ``otisco_cag_shift.sdc``
      - the constraints of each mode, which need no other file (section 8.2)
      - ``make handoff``
-     - r8
+     - rel3
    * - ``hold_share.txt``
      - the hold-repair buffer share over all modes and corners
      - ``make project-checks``
-     - r8
+     - rel3
    * - ``hold_tt_func.txt``, ``hold_tt_shift.txt``
      - hold at tt in each mode, with the worst paths
      - ``make project-checks``
-     - r8
+     - rel3
    * - ``logs/``
      - the log of each session
      - ``make handoff``
-     - r8
+     - rel3
 
 The Liberty models are written without the constraints' driving cell on the
 inputs, so that no arc holds the delay of a driver that the chip supplies
@@ -398,25 +396,26 @@ so the budget follows the tree at tt and ff, where a latency typed in as a
 number would be wrong by the whole change in insertion (1.55 ns for ``ras_clk``
 between ss and ff). And every register's tree delay scales alike from corner to
 corner, so the register nearest the mean at ss stays near it at tt and ff. The
-pins of run r8 and their distances from the mean arrivals of section 2, taken
-from sign-off's session of each corner, are listed below. Each SDC repeats its
-pin in a comment above its first delay.
+pins of run rel3 and their distances from the mean arrivals at ss, as the
+hand-off SDCs give them, are listed below. Each SDC repeats its pin in a
+comment above its first delay.
 
-=========== ============================================ =====================
-Clock       Reference pin                                Distance, ss/tt/ff
-=========== ============================================ =====================
-pix_clk     ``u_gate/active_table[216]$_DFF_PN1_/CLK``   0.0 / 1.4 / 1.0 ps
-ras_clk     ``u_raster/cleared[2]$_DFFE_PN0P_/CLK``      0.1 / 11.3 / 15.8 ps
-pclk        ``u_regs/pix_count[2]$_DFF_PN0_/CLK``        6.8 / 2.8 / 3.6 ps
-shift_clk   ``u_gate/active_table[166]$_DFF_PN1_/CLK``   0.0 / 6.7 / 7.5 ps
-=========== ============================================ =====================
+=========== =================================================== ============
+Clock       Reference pin                                       Distance, ss
+=========== =================================================== ============
+pix_clk     ``u_labeler/u_feature/left_record[26]$_DFF_P_/CLK``  0.3 ps
+ras_clk     ``u_ras_commit/cfg_enable$_DFF_PN0_/CLK``            2.2 ps
+pclk        ``u_regs/g_thresh[5].thresh[0]$_DFF_P_/CLK``         1.8 ps
+shift_clk   ``u_labeler/u_feature/port0_record[56]$_DFF_P_/CLK`` 0.9 ps
+=========== =================================================== ============
 
 Sign-off picks the register nearest the mean at each corner in that corner's
-own session, so at tt and ff it counts from other pins. Read back at tt and ff
-with the hand-off SDCs, run r8 gave sign-off's setup and ``func`` hold figures
-to within 0.03 ps. ``shift`` hold, where a port path binds, came out 6.3 ps
-lower at tt (0.122 against 0.128 ns) and 7.2 ps lower at ff (0.049 against
-0.056 ns), so there the hand-off SDCs were the more cautious.
+own session, so at tt and ff it counts from other pins. On the layout of run
+r8, read back at tt and ff with its hand-off SDCs, sign-off's setup and
+``func`` hold figures came out within 0.03 ps. ``shift`` hold, where a port
+path binds, came out 6.3 ps lower at tt (0.122 against 0.128 ns) and 7.2 ps
+lower at ff (0.049 against 0.056 ns), so there the hand-off SDCs were the more
+cautious. That comparison was not repeated on rel3's layout.
 
 8.3 Read-back check
 -------------------
@@ -450,13 +449,13 @@ report's rounding to 1 fs. The tolerance of 1 ps lies well above both and well
 below the finest time step of the constraints (10 ps in a port delay or an
 uncertainty), so a changed number on the worst path shows.
 
-The figures of run r8 are listed below. The ``func`` setup figure is on a path
+The figures of run rel3 are listed below. The ``func`` setup figure is on a path
 to the chip select of a feature SRAM and therefore an estimate.
 
 ======= ========================= ========================= ============ ==============
 Mode    Setup, hand-off and       Hold, hand-off and        Constraints  Unconstrained
         sign-off (ns)             sign-off (ns)             differing    endpoints
 ======= ========================= ========================= ============ ==============
-func    +0.171628 / +0.171628     +0.328255 / +0.328255     0 of 772     0
-shift   +19.493822 / +19.493822   +0.311388 / +0.311388     0 of 801     0
+func    +0.077935 / +0.077935     +0.315334 / +0.315334     0 of 772     0
+shift   +18.629670 / +18.629670   +0.363196 / +0.363196     0 of 801     0
 ======= ========================= ========================= ============ ==============

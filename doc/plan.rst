@@ -1288,9 +1288,14 @@ Each tree is built by the flow's own hook from its sinks up. Leaves take up to
 buf_16 stages up to 1.6 mm long, because a clkbuf_16 stage at ss costs about
 0.2 ns of its own and 1.3 ns per pF, and buf_16 drives the same wire at
 1.0 ns per pF. Clock gates are upsized to sdlclkp_4 and placed at their flops'
-centre, and each SRAM clock pin gets a delay cell of its own at the pin. The
-branches are then evened out with delay cells, and the three trees are
-balanced against each other for shift.
+centre, and each SRAM clock pin gets a delay cell of its own at the pin. A gate
+whose leaves spread beyond 500 um of wire drives them over buffers beside it,
+each taking the leaves in one direction. The branches are then evened out on
+placement estimates with delay cells and slower buffer masters, and the three
+trees are balanced against each other for shift. A branch that was early by
+the estimate can end latest once routed, so each post-route repair round puts
+back on buf_16 every tree buffer on a branch that ends past 3.30 ns at ss, and
+every one whose net has a load above 0.60 ns of slew.
 
 The first plan put all three muxes at the die centre. The clock-tree runs in
 the run records showed that this costs the rasterizer and APB trees about
@@ -1331,10 +1336,10 @@ and hold analysis and are not applied to them.
 The table above is the estimate from which the plan started. As built, the
 muxes are ``mux2_8``, the lines are ``buf_16`` stages, and the rasterizer and
 APB legs are short since their muxes stand near their pins (section 13.6). On
-the routed block of run r7, with the kit's slow-corner extraction
-(maximum RC), the trees reach, at ss, 3.37 ns for ``pix_clk``, 2.55 ns for
-``ras_clk``, 2.16 ns for ``pclk`` and 3.69 ns for ``shift_clk``, with skews
-of 0.57, 0.36, 0.30 and 0.57 ns.
+the routed block of run rel3, with the kit's slow-corner extraction
+(maximum RC), the trees reach, at ss, 3.29 ns for ``pix_clk``, 2.58 ns for
+``ras_clk``, 2.13 ns for ``pclk`` and 3.58 ns for ``shift_clk``, with skews
+of 0.51, 0.40, 0.29 and 0.51 ns.
 
 13.8 Skew
 ---------

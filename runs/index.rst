@@ -29,6 +29,8 @@ e4       6a4a231  GDS, signoff +0.172    0         +0.056     0          0     3
 r7       95ce660  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r7.rst
 r8       f2a5e22  GDS, signoff +0.172    0         +0.056     0          0     393,869    signoff_r8.rst
 rel1     8a40740  GDS, signoff +0.172    0         +0.056     0          0     393,869    release_1.0.rst
+rel2     2c278ed  GDS, clocks  n/a       n/a       n/a        0          0     n/a        release_1.0.1.rst
+rel3     cb4cc37  GDS, signoff +0.078    0         +0.086     0          0     398,421    release_1.0.1.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -71,3 +73,10 @@ rel1 is release 1.0: one unbroken ``make signoff`` on a clean clone of
 release 1.0, their failures on the RTL of 8a40740 and their pass on the
 mended RTL of fe32307. It ran no flow stage beyond synthesis and has no row
 above.
+
+rel2 is the first layout of the RTL mended after release 1.0, on a clean clone
+of 2c278ed. It routed and passed its repair rounds, but the clock check failed
+at ss, and no sign-off run was made on it. rel3 is release 1.0.1: the flow on
+a clean clone whose checkout was advanced before the clock tree and before
+each new post-route repair, as ``release_1.0.1.rst`` records, then ``make
+signoff`` and ``signoff run --release``.

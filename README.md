@@ -19,80 +19,109 @@ red.
 
 ## Results
 
-Release 1.0 is commit 8a40740. The figures below come from its run rel1
-(`runs/release_1.0.rst`): one unbroken `make signoff` on a clean clone of
-8a40740 with an empty `build/`, which gave SIGNOFF PASS with 32 checks and
-passed the read-back of the hand-off SDCs, then `signoff run --release`,
-which gave SIGNOFF PASS with 32 checks, lock, goals and record among them.
-`.ci/run` on a clean clone of 8a40740 gave 8 passed, 0 failed. rel1's
-databases equal those of run r8 (`runs/signoff_r8.rst`), which fixed the
-outline and first fed the IR analysis at the strap ends. SRAM timing rests on
+Release 1.0.1 is commit cb4cc37. It carries the RTL mended after release
+1.0 (listed below) on a new layout. The figures below come from its run rel3
+(`runs/release_1.0.1.rst`): the flow on a clean clone with an empty `build/`,
+then the steps of `make signoff` on that build at commit 0f1ef29 (hand-off,
+project checks, the whole `signoff run` with `--record`, and the read-back of
+the hand-off SDCs), which gave SIGNOFF PASS with 31 checks and passed the
+read-back, then `signoff run --release` at cb4cc37, which gave
+SIGNOFF PASS with 32 checks, lock, goals and record among them. `.ci/run` on a clean clone of cb4cc37 gave `ci: 10 passed, 0 failed` in 13 minutes, with `NUM_CORES=4`. SRAM timing rests on
 the kit's typical-only Liberty, so every figure on a path through an SRAM is an
 estimate. Insertion and skew are read with the kit's extraction of each corner,
 without the 5% OCV derates of setup and hold analysis.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off verdict, release bars with the locked limits | SIGNOFF PASS | SIGNOFF PASS, 32 passed, levels and faults with nothing to judge | met |
-| Setup, func, ss with 5% OCV | slack >= 0 | +0.172 ns (estimate, to the chip select of a feature SRAM) | met |
-| Setup, shift, ss | slack >= 0 | +19.49 ns | met |
-| Hold, func, ss / tt / ff | slack >= 0 | +0.328 / +0.174 / +0.099 ns | met |
-| Hold, shift, ss / tt / ff | slack >= 0 | +0.311 / +0.128 / +0.056 ns | met |
-| Hold at tt, project report, func / shift | slack >= 0 | +0.174 / +0.092 ns | met |
+| Sign-off verdict, whole run of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 31 passed; levels, faults and record with nothing to judge | met |
+| Setup, func, ss with 5% OCV | slack >= 0 | +0.078 ns (estimate, to the chip select of a feature SRAM) | met |
+| Setup, shift, ss | slack >= 0 | +18.63 ns | met |
+| Hold, func, ss / tt / ff | slack >= 0 | +0.315 / +0.167 / +0.095 ns | met |
+| Hold, shift, ss / tt / ff | slack >= 0 | +0.363 / +0.177 / +0.086 ns | met |
+| Hold at tt, project report, func / shift | slack >= 0 | +0.167 / +0.182 ns | met |
 | Slew, load and fanout | kit and design limits | no miss | met |
-| Clock-pin slew | <= 150 ps | 124 ps | met |
-| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.02% (398 cells) | met |
-| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.374, ras 2.552, pclk 2.160 ns | met |
-| Insertion, `shift_clk` through its muxes, ss | <= 4.0 ns | 3.686 ns | met |
-| Skew within each functional domain, ss | <= 0.6 ns | pix 0.565, ras 0.363, pclk 0.296 ns | met |
-| Skew across all flops in shift, ss | <= 0.8 ns | 0.565 ns | met |
-| Starting utilization | 48% | 47.92% at the floorplan | met |
+| Clock-pin slew | <= 150 ps | 123 ps | met |
+| Hold-repair buffers, all modes and corners | <= 8% of cell area | 1.12% (443 cells) | met |
+| Insertion, functional clocks, ss | <= 3.5 ns | pix 3.291, ras 2.581, pclk 2.127 ns | met |
+| Insertion, `shift_clk` through its muxes, ss | <= 4.0 ns | 3.580 ns | met |
+| Skew within each functional domain, ss | <= 0.6 ns | pix 0.511, ras 0.402, pclk 0.288 ns | met |
+| Skew across all flops in shift, ss | <= 0.8 ns | 0.511 ns | met |
+| Starting utilization | 48% | 48.00% at the floorplan | met |
 | Outline, fixed at RTL freeze | die <= 4,790,000 um2, aspect <= 1.5 | die 2170.74 x 2205.92 um (4,788,479 um2), core 2150.50 x 2184.16 um, aspect 1.02 | met |
-| Static IR drop, VPWR and VGND, fed at the met5 strap ends | <= 3% (block's own share 1.5%) | 0.20% (VGND 3.65 mV, VPWR 3.52 mV), against a hand estimate of 3.7 mV | met |
+| Static IR drop, VPWR and VGND, fed at the met5 strap ends | <= 3% (block's own share 1.5%) | 0.20% (3.67 mV) | met |
 | Throughput | one row per 512 cycles | 512 cycles (bench workload) | met |
-| Cells | about 36,000 | 35,899 synthesized (`LABEL_DEPTH` 148) | met |
+| Cells | about 36,000 | 36,658 synthesized (`LABEL_DEPTH` 148) | met |
 | Netlist against RTL, equivalence, crossings | pass | pass | met |
 | DRC, LVS, antennas, routing | clean | 0, clean, 0, 0 | met |
-| Scan chains flushed | all eight | all eight, also with resets asserted | met |
-| State dump through the chains | every flop decoded | 3 stop points, 5,786 flops each, all decoded and equal; SRAM contents kept | met |
+| Scan chains flushed | all eight | all eight | met |
+| State dump through the chains | every flop decoded | 3 stop points, 5,798 flops each, all decoded and equal; SRAM contents kept | met |
 | Hand-off SDCs read back at ss | sign-off's slack within 1 ps, no unconstrained endpoint | equal to sign-off in both modes, 0 unconstrained | met |
-| Bench, coverage, gate-level | pass | pass, coverage 99.8% of lines and 99.7% of branches | met |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 17 of 20 (27 of 30 where sign-off set 23 aside, in r8 and CI) | met |
+| Bench, coverage, gate-level | pass | pass, coverage 100% of lines and of branches | met |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | met |
 
 ## Closed and open
 
-The block is signed off at the release bars, and release 1.0 is recorded. The outline is
-fixed in the flow at r7's figures and held by the floorplan check, which
-also holds the starting utilization within 0.5 point of 48%. The IR analysis
-feeds each supply only at the west and east ends of its met5 straps, where
-the chip can join them. SRAM read-write collisions and the mask ring rule
-are RTL assertions that fail the bench, and the state dump through the scan
-chains is simulated and decoded on the routed netlist at three stop points.
+The block is signed off at the release bars, and release 1.0.1 is recorded.
+The five faults found in release 1.0 (a restart by any commit with ENABLE
+set, a reset of the other domain while an end starts, a stop between rows, a
+counter snapshot through a short reset and the RTL assertions in shift mode)
+and the start request that `presetn` could cut are mended in the RTL. Each
+has bench cases that fail on the RTL before its mend and pass after it
+(`runs/bench_repairs.rst`). The outline is fixed in the flow at r7's figures
+and held by the floorplan check, which also holds the starting utilization
+within 0.5 point of 48%. The IR analysis feeds each supply only at the west
+and east ends of its met5 straps, where the chip can join them. SRAM
+read-write collisions and the mask ring rule are RTL assertions that fail the
+bench, and the state dump through the scan chains is simulated and decoded on
+the routed netlist at three stop points.
 
 `make handoff` builds one folder with every view that chip integration
 receives, including an SDC for each mode that needs no other file, and
 `make handoff-timing` reads those SDCs back in a fresh timer session against
-sign-off's slack (func +0.172/+0.328 ns, shift +19.494/+0.311 ns setup/hold
-at ss, equal to sign-off, no unconstrained endpoint).
+sign-off's slack (func +0.078/+0.315 ns, shift +18.630/+0.363 ns setup/hold at ss, equal to sign-off, no
+unconstrained endpoint).
+
+Release 1.0 used no ECO or metal change outside the flow. Its post-route
+repair is the flow's `make eco` stage, which ran again on the new layout, so
+no script or patch of release 1.0 was left unneeded.
 
 Open items and weaknesses that fail no check:
 
-- `pix_clk` skew at ss is 0.565 ns against 0.6 ns.
+- The clock trees are evened out on placement estimates, and the routed
+  trees are corrected afterwards by the post-route repair, which puts slower
+  buffers on late or slow branches back on stronger masters. The `pix_clk` insertion at ss, 3.291 ns, keeps 0.21 ns of its limit.
+- No unbroken `make signoff` from a clean clone of the release commit was
+  run for release 1.0.1. rel3 kept its base database (synthesis to GDS, on
+  files equal to the release's) while the post-route repair scripts changed,
+  and reran only the repair stage and what follows, as `make` does when
+  their content changes (`runs/release_1.0.1.rst`, section 1).
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
-  margin of 172 ps at ss, on a path to an SRAM's chip select, is an
-  estimate, as are the SRAM arcs of the hand-off Liberty views at ss and ff.
-- Seven mutants survive in rel1, with no test that acts in a mutant run. 23 and 90
-  add SRAM reads that collide with a write; the RTL assertions
-  `read_write_apart` and `mask_word_exclusive` fail every bench run in which
-  such a collision occurs, but sign-off simulates mutants without
-  assertions. 32 and 99 change only the order of records within one row end,
-  which the specification leaves free. 93 changes a bit that is always 0.
-  31 needs 65,536 rows, far beyond the bench's time. 6 moves a counter
-  snapshot by one cycle, which the specification does not fix.
+  margin at ss, on a path through an SRAM, is an estimate, as are the SRAM
+  arcs of the hand-off Liberty views at ss and ff.
+- Five mutants survive in rel3. 24 (`left_read` of the feature accumulator
+  stuck at 1) and 90 (every mask bank selected for a pixel read) add SRAM
+  reads that collide with a write. The RTL assertions `read_write_apart` and
+  `mask_word_exclusive` fail the bench runs in which such a collision
+  occurs, but sign-off simulates mutants without assertions. 33 and 100
+  invert parts of the labeler's `left_smaller` comparison, which changes
+  only the order of records within one row end, and the specification
+  leaves that order free. 93 changes a bit that is always 0.
   `runs/collision_checks.rst` and `runs/history.rst` give the details.
-- The hand-off SDCs are read back against sign-off at ss only. At tt and ff
-  their `shift` hold is 6.3 and 7.2 ps below sign-off's, since sign-off picks
-  its reference registers at each corner anew (`runs/handoff_sdc.rst`).
+- The bench's 12 runs, the most that sign-off takes, took 54 s in
+  all in rel3's sign-off run, where sign-off advises under 40 s.
+- The `presetn` sweep of the bench crosses the pixel destination's window
+  at one of the three phases of `pix_clk` against `pclk`, and the
+  simulations have zero delay, so no synchronizer goes metastable.
+- A reset of one domain that lands after the other destination has taken a
+  starting commit, but before its own destination takes it, leaves the end
+  that took it running and the reset end disabled. No records leave, STATE
+  shows the one end running, and RING_STOPS does not count it. The commit
+  that integration notes section 3 asks for after a reset starts the ring.
+  This window was found by reasoning and has no bench case.
+- The hand-off SDCs are read back against sign-off at ss only. On r8's
+  layout, at tt and ff their `shift` hold was 6.3 and 7.2 ps below
+  sign-off's, since sign-off picks its reference registers at each corner
+  anew (`runs/handoff_sdc.rst`). That comparison was not repeated on rel3.
 - A state dump does not hold SRAM read data that a macro presented but the
   block had not captured when the clocks stopped, and the SRAM model drives
   its outputs unknown while shifting. A restart from a dump passed at the
@@ -100,13 +129,18 @@ Open items and weaknesses that fail no check:
 - `read_write_apart` has no reset term. The RTL bench starts from zeros, so
   it holds there; a bench from random start values could see it fire before
   reset acts.
-- The bench's 12 runs, the most that sign-off takes, take about 55 s
-  together, where sign-off advises under 40 s.
+- When the RTL refuses a start, the bench can report it as a rectangle taken
+  during the mask clear, which misnames the fault. This was seen only on RTL
+  with the faults above.
 
-The RTL was frozen at commit 02d0e6a. Two changes followed, each for a named
-reason: a587846 wrote out registers that synthesis had merged (the sign-off
-comparison of netlist and RTL), and 1a54405 added the SRAM collision
-assertions (mutant survivors 23 and 90), which leave the netlist unchanged.
+The RTL was frozen at commit 02d0e6a. The changes since, each for a named
+reason, are: a587846, which wrote out registers that synthesis had merged
+(the sign-off comparison of netlist and RTL); 1a54405, which added the SRAM
+collision assertions (mutant survivors 23 and 90) and leaves the netlist
+unchanged; fe32307, 97c7d27 and d41da12, which mend the five faults of
+release 1.0 and two that bench cases found in the first mends; and c7703e3,
+which keeps the start request through `presetn`. `runs/release_1.0.1.rst`
+lists what each of the last four changes.
 
 ## Tools
 
@@ -123,7 +157,7 @@ in `/opt/pdk`.
 | `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | the flow to GDS, the post-route repair, the hand-off folder, the project's own checks and the whole `signoff` run, then the read-back of the hand-off SDCs |
 | `make place`, `make cts`, `make final` | the flow to a stage, each stage saved as a database in `build/flow/results` |
-| `make eco` | the post-route repair of the routed block in two rounds, as flow variant `eco`, which sign-off judges |
+| `make eco` | the post-route repair of the routed block in three rounds, as flow variant `eco`, which sign-off judges |
 | `make handoff` | the hand-off folder `build/handoff`: GDS, LEF, netlist and chain file, SPEF for each corner, Liberty of both modes at each corner, a self-contained SDC for each mode, and the hold reports |
 | `make project-checks` | scan shift, state dump, four-state reset check, hold-buffer share and tt hold report |
 | `make check-floorplan`, `make clock-insertion`, `make ir-feeds` | the floorplan and scan targets, insertion and skew at ss, tt and ff, and the IR feed points from the layout |

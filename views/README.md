@@ -13,7 +13,7 @@ change of the layout.
 | `otisco_cag.lef` | abstract of the block: outline, pins and obstructions |
 
 The copies here come from the layout of run rel3 (runs/release_1.0.1.rst),
-the flow and post-route repair of commit a41f9cc. The sign-off configuration compares them with the ones just built (check
-`rebuilt`), so a layout that changes them without a new copy here fails
-sign-off. The GDS, netlist and SPEF files are built by `make handoff` but
-are too large to commit.
+the flow and post-route repair of commit a41f9cc. The sign-off configuration
+compares them with the ones just built (check `rebuilt`), so a layout that
+changes them without a new copy here fails sign-off. The GDS, netlist and
+SPEF files are built by `make handoff` but are too large to commit.
