@@ -78,5 +78,6 @@ rel2 is the first layout of the RTL mended after release 1.0, on a clean clone
 of 2c278ed. It routed and passed its repair rounds, but the clock check failed
 at ss, and no sign-off run was made on it. rel3 is release 1.0.1: the flow on
 a clean clone whose checkout was advanced before the clock tree and before
-each new post-route repair, as ``release_1.0.1.rst`` records, then ``make
-signoff`` and ``signoff run --release``.
+each new post-route repair, as ``release_1.0.1.rst`` records, then the steps
+of ``make signoff`` run one at a time on its build, and ``signoff run
+--release``. It is not an unbroken ``make signoff`` from a clean clone.

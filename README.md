@@ -12,28 +12,28 @@ two modes (`func`, `shift`).
 
 ![Routed layout](runs/otisco_cag_routed.png)
 
-The picture is the signed-off layout: the mask SRAMs in the north-east, the
+The picture is the layout of release 1.0.1: the mask SRAMs in the north-east, the
 1 KB SRAMs in the south-east, the labeler and union table (green) west of
 them, the rasterizer and register file in the north-west and clock cells in
 red.
 
 ## Results
 
-Release 1.0.1 is commit cb4cc37. It carries the RTL mended after release
-1.0 (listed below) on a new layout. The figures below come from its run rel3
-(`runs/release_1.0.1.rst`): the flow on a clean clone with an empty `build/`,
-then the steps of `make signoff` on that build at commit 0f1ef29 (hand-off,
-project checks, the whole `signoff run` with `--record`, and the read-back of
-the hand-off SDCs), which gave SIGNOFF PASS with 31 checks and passed the
-read-back, then `signoff run --release` at cb4cc37, which gave
-SIGNOFF PASS with 32 checks, lock, goals and record among them. `.ci/run` on a clean clone of cb4cc37 gave `ci: 10 passed, 0 failed` in 13 minutes, with `NUM_CORES=4`. SRAM timing rests on
-the kit's typical-only Liberty, so every figure on a path through an SRAM is an
-estimate. Insertion and skew are read with the kit's extraction of each corner,
-without the 5% OCV derates of setup and hold analysis.
+Release 1.0.1, commit cb4cc37, is not signed off. No unbroken `make signoff`
+from a clean clone of it has passed yet. The figures below come from run rel3
+(`runs/release_1.0.1.rst`), whose layout was built on a clean clone while the
+post-route repair was still changing, and whose sign-off steps were then run
+one at a time on that build. Those steps gave SIGNOFF PASS with 31 checks,
+`signoff run --release` gave SIGNOFF PASS with 32, and the read-back of the
+hand-off SDCs passed. `.ci/run` on a clean clone of cb4cc37 gave `ci: 10
+passed, 0 failed` in 13 minutes, with `NUM_CORES=4`. SRAM timing rests on the
+kit's typical-only Liberty, so every figure on a path through an SRAM is an
+estimate. Insertion and skew are read with the kit's extraction of each
+corner, without the 5% OCV derates of setup and hold analysis.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off verdict, whole run of `make signoff` | SIGNOFF PASS | SIGNOFF PASS, 31 passed; levels, faults and record with nothing to judge | met |
+| Sign-off verdict, one unbroken `make signoff` from a clean clone | SIGNOFF PASS | not run; rel3's steps of `make signoff`, run one at a time on its build, gave SIGNOFF PASS (31 passed) | open |
 | Setup, func, ss with 5% OCV | slack >= 0 | +0.078 ns (estimate, to the chip select of a feature SRAM) | met |
 | Setup, shift, ss | slack >= 0 | +18.63 ns | met |
 | Hold, func, ss / tt / ff | slack >= 0 | +0.315 / +0.167 / +0.095 ns | met |
@@ -61,7 +61,8 @@ without the 5% OCV derates of setup and hold analysis.
 
 ## Closed and open
 
-The block is signed off at the release bars, and release 1.0.1 is recorded.
+Release 1.0.1 is not signed off, because no unbroken `make signoff` from a
+clean clone of its commit has passed.
 The five faults found in release 1.0 (a restart by any commit with ENABLE
 set, a reset of the other domain while an end starts, a stop between rows, a
 counter snapshot through a short reset and the RTL assertions in shift mode)
@@ -90,11 +91,6 @@ Open items and weaknesses that fail no check:
 - The clock trees are evened out on placement estimates, and the routed
   trees are corrected afterwards by the post-route repair, which puts slower
   buffers on late or slow branches back on stronger masters. The `pix_clk` insertion at ss, 3.291 ns, keeps 0.21 ns of its limit.
-- No unbroken `make signoff` from a clean clone of the release commit was
-  run for release 1.0.1. rel3 kept its base database (synthesis to GDS, on
-  files equal to the release's) while the post-route repair scripts changed,
-  and reran only the repair stage and what follows, as `make` does when
-  their content changes (`runs/release_1.0.1.rst`, section 1).
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
   margin at ss, on a path through an SRAM, is an estimate, as are the SRAM
   arcs of the hand-off Liberty views at ss and ff.
@@ -112,12 +108,6 @@ Open items and weaknesses that fail no check:
 - The `presetn` sweep of the bench crosses the pixel destination's window
   at one of the three phases of `pix_clk` against `pclk`, and the
   simulations have zero delay, so no synchronizer goes metastable.
-- A reset of one domain that lands after the other destination has taken a
-  starting commit, but before its own destination takes it, leaves the end
-  that took it running and the reset end disabled. No records leave, STATE
-  shows the one end running, and RING_STOPS does not count it. The commit
-  that integration notes section 3 asks for after a reset starts the ring.
-  This window was found by reasoning and has no bench case.
 - The hand-off SDCs are read back against sign-off at ss only. On r8's
   layout, at tt and ff their `shift` hold was 6.3 and 7.2 ps below
   sign-off's, since sign-off picks its reference registers at each corner
