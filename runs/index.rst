@@ -31,6 +31,7 @@ r8       f2a5e22  GDS, signoff +0.172    0         +0.056     0          0     3
 rel1     8a40740  GDS, signoff +0.172    0         +0.056     0          0     393,869    release_1.0.rst
 rel2     2c278ed  GDS, clocks  n/a       n/a       n/a        0          0     n/a        release_1.0.1.rst
 rel3     cb4cc37  GDS, signoff +0.078    0         +0.086     0          0     398,421    release_1.0.1.rst
+rel4     cb4cc37  GDS, signoff +0.078    0         +0.086     0          0     398,421    signoff_rel4.rst
 ======== ======== ============ ========= ========= ========== ========== ===== ========== ====================================
 
 d3 ran with the clock hooks of commit 6661629 on the files of a67b07a, through
@@ -80,4 +81,6 @@ at ss, and no sign-off run was made on it. rel3 is release 1.0.1: the flow on
 a clean clone whose checkout was advanced before the clock tree and before
 each new post-route repair, as ``release_1.0.1.rst`` records, then the steps
 of ``make signoff`` run one at a time on its build, and ``signoff run
---release``. It is not an unbroken ``make signoff`` from a clean clone.
+--release``. It is not an unbroken ``make signoff`` from a clean clone. rel4
+is that run: ``make signoff`` on a clean clone of cb4cc37 with an empty
+``build/``, then ``signoff run --release``. Its final database equals rel3's.

@@ -208,10 +208,8 @@ script or patch of release 1.0 became unneeded.
 
 DRC and LVS treat the SRAMs as the kit's black boxes, and density was not
 checked (sign-off's notes). SRAM timing rests on the typical-only Liberty
-view. The hand-off SDCs were read back at ss only. rel3's base stages ran
-once, so this record shows no repeat of its layout at a fixed thread count,
-and no unbroken ``make signoff`` from a clean clone of the release commit was
-run: the base database was kept while the repair scripts changed. Each
-change of those scripts reran the repair stage from the same base database,
-as ``make`` does when their content changes. Everything listed as open in
-the README stays open.
+view. The hand-off SDCs were read back at ss only. rel3 itself is not an
+unbroken ``make signoff`` from a clean clone, since its base database was kept
+while the repair scripts changed. Run rel4 (``signoff_rel4.rst``) is such a
+run of the release commit, and its final database equals rel3's. Everything
+listed as open in the README stays open.

@@ -19,21 +19,23 @@ red.
 
 ## Results
 
-Release 1.0.1, commit cb4cc37, is not signed off. No unbroken `make signoff`
-from a clean clone of it has passed yet. The figures below come from run rel3
-(`runs/release_1.0.1.rst`), whose layout was built on a clean clone while the
-post-route repair was still changing, and whose sign-off steps were then run
-one at a time on that build. Those steps gave SIGNOFF PASS with 31 checks,
-`signoff run --release` gave SIGNOFF PASS with 32, and the read-back of the
-hand-off SDCs passed. `.ci/run` on a clean clone of cb4cc37 gave `ci: 10
-passed, 0 failed` in 13 minutes, with `NUM_CORES=4`. SRAM timing rests on the
-kit's typical-only Liberty, so every figure on a path through an SRAM is an
+Release 1.0.1, commit cb4cc37, is signed off. Run rel4
+(`runs/signoff_rel4.rst`), one unbroken `make signoff NUM_CORES=8` on a clean
+clone of that commit with an empty `build/`, gave SIGNOFF PASS with 32 checks,
+and its project checks and the read-back of the hand-off SDCs passed.
+`signoff run --release` on its build then gave SIGNOFF PASS with 32 checks.
+Its final database equals that of rel3 (`runs/release_1.0.1.rst`), the run
+from which the committed views and picture were taken, and the views that it
+built equal the committed ones byte for byte. The figures below come from
+rel4. `.ci/run` on a clean clone of cb4cc37 gave `ci: 10 passed, 0 failed`
+in 13 minutes, with `NUM_CORES=4`. SRAM timing rests on the kit's
+typical-only Liberty, so every figure on a path through an SRAM is an
 estimate. Insertion and skew are read with the kit's extraction of each
 corner, without the 5% OCV derates of setup and hold analysis.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off verdict, one unbroken `make signoff` from a clean clone | SIGNOFF PASS | not run; rel3's steps of `make signoff`, run one at a time on its build, gave SIGNOFF PASS (31 passed) | open |
+| Sign-off verdict, one unbroken `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF PASS in rel4, 32 passed; levels and faults with nothing to judge | met |
 | Setup, func, ss with 5% OCV | slack >= 0 | +0.078 ns (estimate, to the chip select of a feature SRAM) | met |
 | Setup, shift, ss | slack >= 0 | +18.63 ns | met |
 | Hold, func, ss / tt / ff | slack >= 0 | +0.315 / +0.167 / +0.095 ns | met |
@@ -61,8 +63,8 @@ corner, without the 5% OCV derates of setup and hold analysis.
 
 ## Closed and open
 
-Release 1.0.1 is not signed off, because no unbroken `make signoff` from a
-clean clone of its commit has passed.
+Release 1.0.1 is signed off: one unbroken `make signoff` from a clean clone
+of its commit, run rel4, gave SIGNOFF PASS and its project checks passed.
 The five faults found in release 1.0 (a restart by any commit with ENABLE
 set, a reset of the other domain while an end starts, a stop between rows, a
 counter snapshot through a short reset and the RTL assertions in shift mode)
@@ -94,7 +96,7 @@ Open items and weaknesses that fail no check:
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
   margin at ss, on a path through an SRAM, is an estimate, as are the SRAM
   arcs of the hand-off Liberty views at ss and ff.
-- Five mutants survive in rel3. 24 (`left_read` of the feature accumulator
+- Five mutants survive in rel4. 24 (`left_read` of the feature accumulator
   stuck at 1) and 90 (every mask bank selected for a pixel read) add SRAM
   reads that collide with a write. The RTL assertions `read_write_apart` and
   `mask_word_exclusive` fail the bench runs in which such a collision
@@ -103,15 +105,16 @@ Open items and weaknesses that fail no check:
   only the order of records within one row end, and the specification
   leaves that order free. 93 changes a bit that is always 0.
   `runs/collision_checks.rst` and `runs/history.rst` give the details.
-- The bench's 12 runs, the most that sign-off takes, took 54 s in
-  all in rel3's sign-off run, where sign-off advises under 40 s.
+- The bench's 12 runs, the most that sign-off takes, took 45 s in
+  all in rel4's sign-off run and 51 s in its release run, where sign-off
+  advises under 40 s.
 - The `presetn` sweep of the bench crosses the pixel destination's window
   at one of the three phases of `pix_clk` against `pclk`, and the
   simulations have zero delay, so no synchronizer goes metastable.
 - The hand-off SDCs are read back against sign-off at ss only. On r8's
   layout, at tt and ff their `shift` hold was 6.3 and 7.2 ps below
   sign-off's, since sign-off picks its reference registers at each corner
-  anew (`runs/handoff_sdc.rst`). That comparison was not repeated on rel3.
+  anew (`runs/handoff_sdc.rst`). That comparison was not repeated on the release layout.
 - A state dump does not hold SRAM read data that a macro presented but the
   block had not captured when the clocks stopped, and the SRAM model drives
   its outputs unknown while shifting. A restart from a dump passed at the

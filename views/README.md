@@ -12,8 +12,10 @@ change of the layout.
 | `otisco_cag_shift_ss.lib`, `_tt`, `_ff` | timing model of mode `shift` at the same corners: the scan ports and the shift clock's latency |
 | `otisco_cag.lef` | abstract of the block: outline, pins and obstructions |
 
-The copies here come from the layout of run rel3 (runs/release_1.0.1.rst),
-the flow and post-route repair of commit a41f9cc. The sign-off configuration
+The copies here come from the layout of release 1.0.1, commit cb4cc37. They
+were copied from run rel3 (runs/release_1.0.1.rst), and run rel4, make
+signoff on a clean clone of that commit (runs/signoff_rel4.rst), built the
+same files byte for byte. The sign-off configuration
 compares them with the ones just built (check `rebuilt`), so a layout that
 changes them without a new copy here fails sign-off. The GDS, netlist and
 SPEF files are built by `make handoff` but are too large to commit.
