@@ -92,7 +92,12 @@ Open items and weaknesses that fail no check:
 
 - The clock trees are evened out on placement estimates, and the routed
   trees are corrected afterwards by the post-route repair, which puts slower
-  buffers on late or slow branches back on stronger masters. The `pix_clk` insertion at ss, 3.291 ns, keeps 0.21 ns of its limit.
+  buffers on late or slow branches back on stronger masters. The `pix_clk`
+  insertion at ss, 3.291 ns, keeps 0.21 ns of its limit.
+- The post-route repair rounds do not converge by themselves. Setup at ss
+  went from +0.042 ns before round 1 to -0.008 and -0.041 ns after rounds 1
+  and 2, and to +0.078 ns after round 3 (`runs/release_1.0.1.rst`, section
+  3), so a changed layout may need another number of rounds.
 - SRAM timing rests on the kit's typical-only Liberty view, so the setup
   margin at ss, on a path through an SRAM, is an estimate, as are the SRAM
   arcs of the hand-off Liberty views at ss and ff.
