@@ -32,16 +32,16 @@ shift_clk   20 MHz     south   chip test and debug controller               shif
 
 The clock and reset pins stand as listed below, in um from the die's lower
 left corner (die 2170.74 x 2205.92 um). Each latency is the mean arrival of
-the clock at the block's registers on the signed-off layout (run r7 of the
-run table, sign-off's figures), in ns.
+the clock at the block's registers on the layout of release 1.0.1 (run rel4
+of the run table, sign-off's figures), in ns.
 
 =========== ======= ================ ============== ======= ======= =======
 Pin         Edge    Place (x, y)     Reset pin      ss      tt      ff
 =========== ======= ================ ============== ======= ======= =======
-pix_clk     west    0.0, 1103.3      pix_rst_n      3.06    1.72    1.14
-ras_clk     north   1347.6, 2205.9   ras_rst_n      2.43    1.35    0.88
-pclk        north   585.4, 2205.9    presetn        2.02    1.11    0.74
-shift_clk   south   1085.4, 0.0      none           3.38    1.89    1.24
+pix_clk     west    0.0, 1103.3      pix_rst_n      3.10    1.75    1.16
+ras_clk     north   1347.6, 2205.9   ras_rst_n      2.45    1.36    0.90
+pclk        north   585.4, 2205.9    presetn        2.04    1.12    0.75
+shift_clk   south   1085.4, 0.0      none           3.38    1.89    1.25
 =========== ======= ================ ============== ======= ======= =======
 
 ``pix_clk`` and ``shift_clk`` enter at the middle of their edges, ``ras_clk``
